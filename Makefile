@@ -1,0 +1,42 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := dclf
+BUILD := build/$(DESIGN)
+CONFIG := signoff/$(DESIGN).toml
+THREADS ?= 8
+PYTHON ?= python3
+FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all check model-check cases-check rom-check bench mutants early ci signoff clean
+
+all: check
+
+# model and generated files
+model-check:
+	$(PYTHON) model/check_model.py
+
+cases-check:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py $(BUILD)/cases
+	diff -r -q tests/cases $(BUILD)/cases
+
+rom-check:
+	mkdir -p $(BUILD)
+	$(PYTHON) model/cosines.py $(BUILD)/llf_cosine_rom.sv
+	diff -q rtl/llf_cosine_rom.sv $(BUILD)/llf_cosine_rom.sv
+
+check: model-check cases-check rom-check
+
+# sign-off command, by groups
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(THREADS)
+
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD) build/signoff

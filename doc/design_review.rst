@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had no part in it and had only the requirements and the plan. Each finding below is a concrete case worked through the plan, with the change that the plan and the specification took and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) with the case files of the same purpose in ``tests/cases``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``s_axis_tready`` followed the reset pin and rose a cycle before the parser left reset, so a beat offered in that cycle was accepted and lost. A low ``m_axis_tready`` through reset froze every clock-gate enable, so gated valid bits were never cleared.
+     - high
+     - The pin register holds the port registers low and the last regional copy releases them. During reset every clock-gate enable is forced on, the stall is forced off and SRAM enables are low. The minimum reset length is given on the interface page.
+     - ``resets`` (mid-traffic, ``m_axis_tready`` low, a transfer in the first cycle after reset, minimum length from a random start), and the four-state reset simulation
+   * - R2
+     - With single-port row macros the row y write and the row y+1 read meet in the first three positions of every row, costing three cycles a row, and groups three or fewer wide read north before it is written.
+     - high
+     - The lanes keep the first three quantized positions of each row in flip-flops, and smoothing the first four dequantized positions. Narrow groups run from these registers alone.
+     - ``thru8`` (1.0 cycle per position at W = 256), ``edges`` (widths and heights 1, 2, 3, 4 and 256)
+   * - R3
+     - A read issued at the edge where the registered ready falls is lost, because the capture register holds and the macro output is undefined once its enable falls.
+     - high
+     - Every SRAM wrapper has a side register that catches the macro output at the first stalled edge and is selected when the stall ends.
+     - ``stalls`` (one-cycle drops, toggling, long holds) and the random ready of every other run
+   * - R4
+     - One broadcast value serves only one line's coefficients, so a 64x64 varblock takes 6 x ceil(8 / lanes) cycles per position, and two or three lanes miss the 12-cycle worst case.
+     - high
+     - ``MAC_LANES`` is 4. A cell count far from the plan corrects the plan, not the lane count.
+     - ``thru64`` (goal ``bench_cycles_per_position_64x64`` at most 12.0), and the cell count of the first synthesis in ``runs/``
+   * - R5
+     - A group's last row was smoothed only when a next row arrived, so a single group never completed, and a large varblock that crossed the group edge waited forever.
+     - high
+     - The last rows of a group are written out at the group end while the input is held. Varblocks are checked at their top-left position and demoted when misaligned, outside the group or inside another.
+     - ``bands`` (single-group frame, a group ending in a 64x64 band, a varblock crossing the edge), ``malformed`` (early, late and missing ``tlast``, malformed varblocks), and the watchdog of every run
+   * - R6
+     - A new configuration overwrote the previous one while the previous frame's groups were still in the block.
+     - high
+     - Two configuration banks, a bank bit on every position and ring row, and a third configuration held until a bank is free.
+     - ``frames`` (back-to-back frames whose settings all differ, unequal groups), ``malformed`` (three configurations in a row)
+   * - R7
+     - Reciprocals of small multipliers do not fit a 16-bit value with 14 fraction bits, so the normalized gap came out 32 times too small.
+     - high
+     - Reciprocals are a 16-bit mantissa with 14 fraction bits and a 5-bit left shift, and the gap saturates at 1.0, in the model and the RTL.
+     - ``extremes`` (multipliers 2^-14, 0.5 and the largest code), and the model's own hand-worked cases
+   * - R8
+     - The stated macro power is added to the macros' own Liberty power, so the drop analysis loads about 50 mW of macro power, not 30 mW.
+     - medium
+     - The limits keep the stated figures as additions, which is pessimistic by the Liberty part, and the grid is sized for it in the plan.
+     - the sign-off ``ir`` check at 3%
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A sink may wait for ``m_axis_tvalid`` before it raises ``m_axis_tready``. With the raw ready captured, a low ready froze the empty pipeline, so no beat ever reached the output and the block hung.
+     - high
+     - The east copies capture ``m_axis_tready OR NOT m_axis_tvalid``, so the block stops only when a valid beat is refused.
+     - ``stalls`` (a sink that waits for ``tvalid``)
+   * - S2
+     - A group 256 wide and 17 high with 64x64 varblocks on rows 0 to 15 wrote its last row directly into the slot that still held row 0 for unfinished varblocks.
+     - high
+     - Every row, the last one included, takes a ring slot in order and is written only once its slot is free. The ring slot is the running row count, not the row number.
+     - ``bands`` (the 256 x 17 group)
+   * - S3
+     - An early ``tlast`` left the row in progress and the rows below out of the ring, and an accepted varblock waited for them forever.
+     - high
+     - After an early ``tlast`` the parser completes the group with padding positions while ``s_axis_tready`` is low.
+     - ``malformed`` (early ``tlast`` inside an accepted 64x64 varblock)
+   * - S4
+     - Configurations of abandoned frames were never released, because a bank was freed only after a last varblock, so a third configuration blocked the input until reset.
+     - high
+     - A first configuration beat ends the previous frame. An open group is padded, and a bank is released once its frame is closed and none of its groups remains in the block, at once if it had none.
+     - ``malformed`` (abandoned frames with and without positions, three configurations in a row)
+   * - S5
+     - The chroma-from-luma sum and the transform's partial sums had no overflow rule, so two correct readings gave different results.
+     - medium
+     - The chroma-from-luma sum saturates. Transform and smoothing sums are formed exactly and rounded and saturated once.
+     - ``extremes`` (saturation in chroma-from-luma and in the transform)
+   * - S6
+     - The error bit went into the next output beat, which depended on stalls and input gaps, so the same input gave different outputs and the damaged group could not be found.
+     - medium
+     - Errors belong to a group and are reported in the header of that group's last beat. An error between groups belongs to the next group.
+     - ``malformed``, and the random gaps and ready of every run, checked beat for beat against the model
