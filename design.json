@@ -46,18 +46,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 7,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=1",
       "+test=thru8",
       "+test=thru64",
-      "+test=stalls",
-      "+test=resets",
-      "+test=edges",
-      "+test=frames",
-      "+test=malformed",
-      "+test=extremes",
-      "+test=bands"
+      "+test=stalls +seed=2",
+      "+test=resets +seed=3",
+      "+test=edges +seed=4",
+      "+test=frames +seed=5",
+      "+test=malformed +seed=6",
+      "+test=extremes +seed=7",
+      "+test=bands +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

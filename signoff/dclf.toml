@@ -28,4 +28,4 @@ stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
