@@ -197,7 +197,9 @@ def case_workload():
 
 def case_thru_8x8():
     rng = random.Random(202)
-    return scene_frame(rng, ((16384, 16384, 16384), (0, 2048), 256, 6, 3, 1), {0: 1})
+    beats = scene_frame(rng, ((16384, 16384, 16384), (0, 2048), 256, 6, 3, 1), {0: 1})
+    beats += scene_frame(rng, ((16384, 16384, 16384), (0, 2048), 8, 32, 3, 1), {0: 1})
+    return beats
 
 
 def case_thru_64x64():
