@@ -23,7 +23,7 @@ First review
    * - R2
      - With single-port row macros the row y write and the row y+1 read meet in the first three positions of every row, costing three cycles a row, and groups three or fewer wide read north before it is written.
      - high
-     - The lanes keep the first three quantized positions of each row in flip-flops, and smoothing the first four dequantized positions. Narrow groups run from these registers alone.
+     - The lanes keep the first three quantized positions of each row in flip-flops, so narrow groups run from these registers alone. The dequantized rows need no such registers: the write of row y+1 and the reads of rows y and y-1 go to three different macros at every edge, so no macro is read and written in one cycle at any width.
      - ``thru8`` (1.0 cycle per position at W = 256), ``edges`` (widths and heights 1, 2, 3, 4 and 256)
    * - R3
      - A read issued at the edge where the registered ready falls is lost, because the capture register holds and the macro output is undefined once its enable falls.

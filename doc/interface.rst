@@ -80,7 +80,7 @@ Ports
      - south
      - scan chain outputs, tied low in the RTL and connected by scan insertion
 
-A transfer takes place at a rising edge of ``clk`` where both valid and ready are high. Both streams follow AXI4-Stream: the block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``, and it holds ``m_axis_tdata`` and ``m_axis_tlast`` while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. ``s_axis_tready`` may fall while ``s_axis_tvalid`` is low. ``scan_en`` must be low in functional mode.
+A transfer takes place at a rising edge of ``clk`` where both valid and ready are high. Both streams follow AXI4-Stream: the block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``, and it holds ``m_axis_tdata`` and ``m_axis_tlast`` while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. ``s_axis_tready`` may fall in any cycle. ``scan_en`` must be low in functional mode.
 
 Reset
 -----
@@ -362,7 +362,7 @@ A padding position has zero residuals, selection 0 and strategy 0, and is insert
 Flow control and shared resources
 ---------------------------------
 
-The registered copies of ``m_axis_tready OR NOT m_axis_tvalid`` stop the block one cycle after a valid output beat is refused, so the block keeps working while the output is empty, whatever ``m_axis_tready`` does. The output is a two-entry buffer: the beat made in the cycle in which the output is refused is held in the second entry, and beats leave in order. ``s_axis_tready`` is low while the input buffer is full, while padding positions are inserted, while the last row of a group is written out at the end of the group, while the smoothed DC store has no free row, and while a configuration waits for a free bank.
+The registered copies of ``m_axis_tready OR NOT m_axis_tvalid`` stop the block one cycle after a valid output beat is refused, so the block keeps working while the output is empty, whatever ``m_axis_tready`` does. The output is a two-entry buffer: the beat made in the cycle in which the output is refused is held in the second entry, and beats leave in order. The parser takes no beat while padding positions are inserted, while the last row of a group is written out at the end of the group, while the smoothed DC store has no free row, and while a configuration waits for a free bank. The input buffer then fills, and ``s_axis_tready`` falls once it holds two beats.
 
 .. list-table::
    :header-rows: 1
@@ -377,8 +377,8 @@ The registered copies of ``m_axis_tready OR NOT m_axis_tvalid`` stop the block o
      - the write of row y and the read of row y for row y+1 within three positions of the row start
      - the first three positions of each row are taken from registers, and the macro is never read and written in one cycle
    * - dequantized row store
-     - the same, for the smoothing window
-     - the first four positions of each row are taken from registers
+     - the write of row y+1 and the reads of rows y and y-1 for the smoothing window
+     - the three rows are in three macros, so each macro has at most one access in a cycle
    * - configuration banks
      - a third configuration while both banks are in use
      - the configuration is held until a bank is free, and earlier groups use their own bank

@@ -106,7 +106,7 @@ Stalls and memories
      - smoothed DC and varblock code, four positions of 64 bits a word
      - slot s in bank s mod 4 at word (s div 4) x 64 + x div 4; writes take priority
 
-Each SRAM read port is followed by the consumer's stage register, which holds with the stall, and a side register in the wrapper, which catches the macro output at the first stalled edge and is selected until the stall ends. The lanes keep the first three quantized positions of each row, and smoothing the first four dequantized positions, in flip-flops, so a row macro is never read and written in one cycle. No macro word is read before it has been written in the current group, and rows and columns beyond a group edge come from the edge rules. The macros have typical-only timing views, so every figure that rests on their timing is an estimate, and timing derates them by 10%.
+Each SRAM read port is followed by the consumer's stage register, which holds with the stall, and a side register in the wrapper, which catches the macro output at the first stalled edge and is selected until the stall ends. The lanes keep the first three quantized positions of each row in flip-flops, so a quantized row macro is never read and written in one cycle. Smoothing writes row y+1 and reads rows y and y-1 at the same address in three different macros, so the dequantized rows need no such registers at any group width. No macro word is read before it has been written in the current group, and rows and columns beyond a group edge come from the edge rules. The macros have typical-only timing views, so every figure that rests on their timing is an estimate, and timing derates them by 10%.
 
 Clock, reset and scan
 ---------------------
