@@ -37,6 +37,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(THREADS)
 
 -include flow/flow.mk
+-include tests/faults/faults.mk
 
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "flow/constraints/func.sdc",
-      "flow/constraints/shift.sdc"
+      "flow/constraints/func.sdc"
     ]
   },
   "goal": {

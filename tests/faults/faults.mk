@@ -1,0 +1,60 @@
+FLOORPLAN_ODB ?= $(BUILD)/floorplan.odb
+PLACED_ODB ?= $(BUILD)/place.odb
+FAULTS := $(BUILD)/faults
+
+.PHONY: check-floorplan scan-shift-sim four-state-sim four-state-netlist faults
+.PHONY: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset
+
+# own checks of the placed design, the scan chains and the reset
+check-floorplan:
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) FLOW_SETTINGS=flow/settings.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+scan-shift-sim:
+	tclsh scripts/scan_shift_sim.tcl $(PLACED_ODB) $(BUILD)/scan_shift_sim
+
+four-state-sim:
+	tclsh scripts/four_state_sim.tcl $(BUILD)/four_state_sim
+
+four-state-netlist:
+	tclsh scripts/four_state_sim.tcl -netlist $(BUILD)/synth.v $(BUILD)/four_state_netlist
+
+# Each fault target passes when the check passes the item on the clean input and fails it on the damaged copy.
+faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset
+
+fault-macro-off-edge:
+	mkdir -p $(FAULTS)
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) FLOW_SETTINGS=flow/settings.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FAULTS)/macro_clean.log || true
+	grep -q '^PASS macro_edges' $(FAULTS)/macro_clean.log
+	ODB_IN=$(PLACED_ODB) ODB_OUT=$(FAULTS)/macro_off_edge.odb openroad -exit -no_init tests/faults/macro_off_edge.tcl
+	! FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(FAULTS)/macro_off_edge.odb FLOW_SETTINGS=flow/settings.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FAULTS)/macro_off_edge.log
+	grep '^FAIL macro_edges: .*north edge expected' $(FAULTS)/macro_off_edge.log
+
+fault-signal-layers:
+	rm -rf $(FAULTS)/signal_layers && mkdir -p $(FAULTS)/signal_layers/flow
+	cp flow/settings.tcl $(FAULTS)/signal_layers/flow/
+	cd $(FAULTS)/signal_layers && patch -s -p1 < $(CURDIR)/tests/faults/signal_layers_m8.patch
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) FLOW_SETTINGS=flow/settings.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FAULTS)/signal_layers_clean.log || true
+	grep -q '^PASS routing_layers' $(FAULTS)/signal_layers_clean.log
+	! FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) FLOW_SETTINGS=$(FAULTS)/signal_layers/flow/settings.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FAULTS)/signal_layers.log
+	grep '^FAIL routing_layers: signal layers M2-M8' $(FAULTS)/signal_layers.log
+
+fault-scan-link:
+	mkdir -p $(FAULTS)
+	tclsh scripts/scan_shift_sim.tcl $(PLACED_ODB) $(FAULTS)/scan_clean > $(FAULTS)/scan_clean.log
+	tclsh tests/faults/cut_scan_link.tcl $(FAULTS)/scan_clean/dclf.v $(FAULTS)/scan_cut.v
+	! tclsh scripts/scan_shift_sim.tcl $(FAULTS)/scan_cut.v $(FAULTS)/scan_cut > $(FAULTS)/scan_cut.log
+	grep '^FAIL chain' $(FAULTS)/scan_cut.log
+
+fault-valid-reset:
+	rm -rf $(FAULTS)/valid_reset && mkdir -p $(FAULTS)/valid_reset/rtl
+	cp rtl/axis_output.sv $(FAULTS)/valid_reset/rtl/
+	cd $(FAULTS)/valid_reset && patch -s -p1 < $(CURDIR)/tests/faults/valid_without_reset.patch
+	tclsh scripts/four_state_sim.tcl $(FAULTS)/four_state_clean > $(FAULTS)/four_state_clean.log || true
+	grep -q '^PASS reset_ports' $(FAULTS)/four_state_clean.log
+	! tclsh scripts/four_state_sim.tcl -sources $(FAULTS)/valid_reset $(FAULTS)/four_state_bad > $(FAULTS)/four_state_bad.log
+	grep '^FAIL reset_ports: .*m_axis_tvalid x' $(FAULTS)/four_state_bad.log
