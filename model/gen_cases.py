@@ -295,6 +295,11 @@ def case_malformed():
     group = clean_group(rng, 8, 6, declare(8, 6, {(4, 0): 2, (0, 4): 1}), last=False)
     beats += group[:13] + [(1, group[13][1])]
 
+    # early tlast at the end of row 5 of a 16x16 group, inside an accepted 64x64 varblock
+    beats += plain_config(16, 16)
+    group = clean_group(rng, 16, 16, declare(16, 16, {(0, 0): 3, (8, 8): 3}), last=False)
+    beats += group[:95] + [(1, group[95][1])]
+
     # missing tlast closes at the counted end, and the late one is early for the next group
     beats += plain_config(40, 3)
     first = clean_group(rng, 32, 3, last=False)
