@@ -9,7 +9,7 @@ THREADS ?= 8
 PYTHON ?= python3
 FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all check model-check cases-check rom-check bench mutants early ci signoff clean
+.PHONY: all check model-check cases-check rom-check bench mutants early ci ci-function ci-layout signoff clean
 
 all: check
 
@@ -36,7 +36,19 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(THREADS)
 
+# continuous integration: function checks, the flow through placement, early
+# sign-off of the placed database, and the project's own placement checks
+ci: check ci-function ci-layout
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
+
+ci-layout: flow-place
+	signoff run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff/early -j $(THREADS)
+	$(MAKE) check-floorplan four-state-sim fault-macro-off-edge fault-signal-layers fault-valid-reset
+
 -include flow/flow.mk
+-include flow/backend.mk
 -include tests/faults/faults.mk
 
 clean:

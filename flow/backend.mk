@@ -1,0 +1,51 @@
+# Clock tree, routing, ECO and finishing, after flow.mk's placement. The
+# stamp and run macros are flow.mk's.
+
+BACKEND_COMMON := scripts/open_corners.tcl flow/settings.tcl $(SDC_FUNC)
+BACKEND_REPORTS := $(FLOW_BUILD)/reports
+
+.PHONY: flow-cts flow-route flow-eco flow-finish backend
+
+flow-cts: $(BACKEND_REPORTS)/cts_clock.txt
+flow-route: $(FLOW_BUILD)/route.odb
+flow-eco: $(FLOW_BUILD)/eco.odb
+flow-finish: $(FLOW_BUILD)/final.gds $(BACKEND_REPORTS)/final_clock.txt
+backend: flow-cts flow-finish
+
+$(FLOW_STAMPS)/cts: $(FLOW_BUILD)/place.odb flow/cts.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts
+	$(call flow_run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_STAMPS)/cts_clock: $(FLOW_BUILD)/cts.odb scripts/clock_report.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_stamp)
+
+$(BACKEND_REPORTS)/cts_clock.txt: $(FLOW_STAMPS)/cts_clock
+	$(call flow_run,cts_clock,STAGE_ODB=cts.odb $(OPENROAD) scripts/clock_report.tcl)
+
+$(FLOW_STAMPS)/route: $(FLOW_BUILD)/cts.odb flow/route.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route
+	$(call flow_run,route,$(OPENROAD) flow/route.tcl)
+	sed -n '/Final congestion report/,/^Total/p' $(FLOW_LOGS)/route.log > $(BACKEND_REPORTS)/route_congestion.txt
+
+$(FLOW_STAMPS)/eco: $(FLOW_BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
+	$(call flow_run,eco,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/eco.odb flow/finish.tcl scripts/layout_picture.py $(BACKEND_COMMON) FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef \
+$(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png &: $(FLOW_STAMPS)/finish
+	$(call flow_run,finish,$(OPENROAD) flow/finish.tcl)
+
+$(FLOW_STAMPS)/final_clock: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef scripts/clock_report.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_stamp)
+
+$(BACKEND_REPORTS)/final_clock.txt: $(FLOW_STAMPS)/final_clock
+	$(call flow_run,final_clock,STAGE_ODB=final.odb STAGE_SPEF=$(FLOW_BUILD)/final.spef $(OPENROAD) scripts/clock_report.tcl)

@@ -1,0 +1,114 @@
+set stage_input route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/../scripts/open_corners.tcl
+
+set setup_margin_ps 10
+set hold_margin_ps 10
+
+# extracted parasitics
+# The kit has one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+read_spef $build/eco_before.spef
+
+proc violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+set electrical_before [violations]
+set report [open $reports/eco.txt w]
+puts $report [format "before  setup %8.1f ps  hold %8.1f ps  electrical %d" $setup_before $hold_before $electrical_before]
+
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
+  puts $report "nothing to repair"
+  close $report
+  puts [exec cat $reports/eco.txt]
+  write_db $build/eco.odb
+  exit
+}
+
+# repair on extracted parasitics
+# Cells that are there now are locked, so that only new and resized cells
+# move when the changes are legalized.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+# A hold repair that runs out of buffers leaves the rest to the report.
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2} message]} {
+  puts "hold repair stopped: $message"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
+# changed nets
+# Every net on a new, moved or resized cell loses its wires, so that the
+# incremental routers take it up again.
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report "added $added cells, resized $resized, rerouted [dict size $changed] nets"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
+
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set handle [open $reports/eco_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $handle
+}
+write_db $build/eco.odb
+
+# figures after the round, on fresh extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_after.spef
+read_spef $build/eco_after.spef
+puts $report [format "after   setup %8.1f ps  hold %8.1f ps  electrical %d  router markers %d" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [violations] $markers]
+close $report
+puts [exec cat $reports/eco.txt]

@@ -1,0 +1,85 @@
+source [file dirname [info script]]/../flow/settings.tcl
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
+}
+set_thread_count [expr {min($thread_count, 8)}]
+suppress_message STA 1212
+
+# Finds the kit's twin of a slow Liberty file at another corner, unpacked in
+# the build folder or packed in the kit, so that every corner holds exactly the
+# cells of the slow one.
+proc corner_libs {corner} {
+  global slow_libs lib_folder platform
+  set libs {}
+  foreach lib $slow_libs {
+    set name [string map [list _SS_ _${corner}_] [file tail $lib]]
+    set found {}
+    foreach candidate [list $lib_folder/$name $platform/lib/NLDM/$name $platform/lib/NLDM/$name.gz] {
+      if {[file exists $candidate]} {
+        set found $candidate
+        break
+      }
+    }
+    if {$found eq ""} {
+      error "no $corner library for [file tail $lib]"
+    }
+    lappend libs $found
+  }
+  return $libs
+}
+
+# Propagated arrival of the rising clock at a pin at one corner, in ps,
+# early (min) or late (max), derates included.
+proc clock_arrival {pin corner side} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[lindex $tag 1] eq $corner && [string match "*(clock prop)*" $tag]} {
+      lappend found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    error "no $corner clock arrival at [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::$side {*}$found]
+}
+
+# corners
+# Setup is repaired at SS and hold at FF, in one session. A report session
+# adds the typical corner, at which the clock-pin slew limit applies.
+if {![info exists stage_corners]} {
+  set stage_corners {slow fast}
+}
+define_corners {*}$stage_corners
+foreach corner $stage_corners {
+  switch $corner {
+    slow {set libs $slow_libs}
+    typical {set libs [corner_libs TT]}
+    fast {set libs [corner_libs FF]}
+  }
+  foreach lib [concat $libs $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $build/$stage_input
+set block [ord::get_db_block]
+
+# constraints
+# The functional SDC propagates the clock once ::clock_tree_built is set.
+# scan_en is left free so that hold repair also covers the shift paths,
+# which the shift mode checks on the same tree. Its own setup belongs to
+# the 10 ns shift mode, so the flow drops it from the 1.25 ns one.
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
