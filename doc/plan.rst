@@ -116,3 +116,61 @@ There is one clock, ``clk``, 1.25 ns in the ``func`` mode and 10 ns in the ``shi
 Every group of registers is clocked through a ``clock_gate`` (an ICG cell whose test enable is ``scan_en``), and every SRAM enable is low while ``scan_en`` is high. After the floorplan a script replaces every flip-flop with SDFHx1, and after global placement it stitches eight chains by location. SDFHx1 has only an inverted output, so the shifted data inverts at every stage of a chain.
 
 The SRAM clock pins hang on an early branch of the tree, at least 60 ps ahead of the registers that drive them at the fast corner, so that their 50 ps input hold is met by skew rather than by buffers. The branch is sized at the fast corner because skew made of buffer delay shrinks there.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis. The nine macros take 14,683 um2 (four ``fakeram7_256x256`` of 33.25 x 84.0 um and five ``fakeram_256x64`` of 16.72 x 42.0 um), and the synthesized cells 8,748 um2, so a core of 41,923 um2 gives the starting utilization of 56%. At the ratio of 1.3 the core is 179.7 x 233.3 um and the die 181.9 x 237.6 um (about 43,210 um2), with core margins of 1.08 um at the sides and 2.16 um at the top and bottom. The floorplan script computes these figures from the netlist and prints them, so the outline is a result of the design rather than a typed value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - C0, C1, C2, C3
+     - north edge, as two facing pairs C0 and C1, C2 and C3, each pair around a pin channel of (179.7 - 4 x 33.25) / 2 = 23.4 um
+     - C0 and C2 mirrored (MY) with pins east, C1 and C3 as drawn with pins west
+   * - Q0, Q1
+     - south edge at the south-west corner, 12 um apart
+     - Q0 mirrored, Q1 as drawn, pins facing
+   * - D0, D1, D2
+     - south edge in the middle, 12 um apart
+     - D0 mirrored, D1 and D2 as drawn
+
+Every macro is flush with the core edge, on the placement grid with its pins on the M4 tracks, and keeps a 2 um halo free of cells. The band between the macro rows is 233.3 - 84.0 - 42.0 = 107 um high and carries the data from west to east: the parser and lanes at the west edge under the ring, dequantization and smoothing in the middle over the D macros, and the scheduler, transform and output slice in the east. The input stream's 131 pins are spread over the band on the west edge, the output stream's on the east edge, both on M4. ``clk``, ``rst_n`` and the scan pins are on M5 on the south edge between the Q pair and the D group, where the clock enters the middle of the band. Signals route on M2 to M7. Tap cells stand 25 um apart, inside the 30 um that the kit allows.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the rows, M5 straps 0.12 um wide at a 5.4 um pitch for each net (which also cross the macros' M4 supply pins), M6 straps 0.288 um and M7 straps 0.544 um at 10.8 um, and an M8 and M9 mesh of 1.6 um straps at 10.8 um. The M9 straps are the block's supply pins. The cut pitches of the M6 to M7, M7 to M8 and M8 to M9 connections keep the via arrays at the spacing of the layout deck.
+
+The drop budget is 3% of 0.7 V, 21 mV on each rail. The load is about 50 mW of macros (the stated 2 mW and 5 mW added to about 2.3 mW of Liberty power each) and an estimated 50 mW of cells, so about 140 mA over 41,900 um2, or 3.4 uA/um2. With every M9 strap a supply pin, the current crosses at most half an M5 pitch of rail, 2.7 um, before it meets a strap, and the lower straps carry it over at most half a 10.8 um pitch to the mesh. The pitches were chosen so that the rail segments between straps, not the mesh, dominate the drop. The figure that counts is the sign-off ``ir`` check on the routed layout with the workload's power.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - period at SS
+     - 1,250 ps, less 35 ps setup uncertainty, with a 5% derate on cells and nets, early and late, and 10% on the macros, which have typical views only
+   * - input stream
+     - 550 ps outside, so about 1,250 - 550 - 35 = 665 ps from the pin to the first register, which is the input slice's register at the west edge
+   * - output stream and ``m_axis_tready``
+     - 600 ps outside, so the output registers and the four ready copies stand at the east edge, within 615 ps of the clock less insertion delay
+   * - stall
+     - the ready copies drive every clock-gate enable and SRAM enable of their region in one cycle, about 280 um across the block at most
+   * - SRAM
+     - clock to output 218 ps, 240 ps derated, so each read port ends in a register before any arithmetic; setup and hold 50 ps
+   * - hold
+     - 10 ps uncertainty at FF; SRAM inputs met by the early branch of the tree, and hold buffers under 8% of cell area
+   * - threshold voltage
+     - synthesis maps to RVT and LVT, and repair may use SLVT, at most 32% of cells
+
+Size
+----
+
+The first synthesis gave 64,471 cells and 10,675 flip-flops against the plan's 50,000 and 6,500. The difference is in the registers: the side registers of the nine SRAM read ports, the transform's 8x8 intermediate, and the two-stage multipliers of dequantization and smoothing. ``MAC_LANES`` stays at 4, since the lane count is set by the 12-cycle worst case, and the planned size is corrected to the synthesized one. The table per unit is in the run record of the first synthesis.

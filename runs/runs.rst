@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 5c8164a
+     - detailed placement, scan stitched; clock tree failed to legalize
+     - -24.3
+     - -2,642
+     - +18.8 (SS, ideal clock)
+     - \-
+     - \-
+     - 9,762 placed (8,748 synthesized)
+     - ``r01_first_placement.rst``
