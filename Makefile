@@ -47,6 +47,12 @@ ci-layout: flow-place
 	signoff run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff/early -j $(THREADS)
 	$(MAKE) check-floorplan four-state-sim fault-macro-off-edge fault-signal-layers fault-valid-reset
 
+# every stage from a clean checkout to GDS, the whole sign-off run, and the
+# project's own checks of what the command does not measure
+signoff: flow backend
+	signoff run $(CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS)
+	$(MAKE) check-floorplan scan-shift-sim four-state-sim four-state-netlist
+
 -include flow/flow.mk
 -include flow/backend.mk
 -include tests/faults/faults.mk

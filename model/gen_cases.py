@@ -432,6 +432,14 @@ def case_bands():
         declared = tile(rng, width, 8, STRATEGIES_MIXED)
         return declared + all_large(width, height)[8:]
     beats += scene_frame(rng, ((20000, 16384, 12000), (1000, 2000), 64, 16, 1, 1), ending_band)
+
+    # groups whose last word is covered while the transform is idle, in either bank, then frames that need both banks again
+    def large_on_right(width, height):
+        return declare(width, height, {(8, 0): 3})
+    beats += scene_frame(rng, ((16384, 18000, 14000), (600, -600), 16, 8, 0, 1), large_on_right)
+    beats += scene_frame(rng, ((15000, 16384, 17000), (-900, 300), 16, 8, 0, 1), large_on_right)
+    for index in range(3):
+        beats += scene_frame(rng, ((16384 + 800 * index, 16384, 16384), (0, 0), 4, 4, 0, 1), {0: 1})
     return beats
 
 
