@@ -386,7 +386,7 @@ The registered copies of ``m_axis_tready OR NOT m_axis_tvalid`` stop the block o
      - a new beat in the cycle in which the output is refused
      - the beat waits in the second entry
    * - reset and a transfer at the same edge
-     - the reset wins, and the transfer does not take place
+     - the reset wins: at an edge that samples ``rst_n`` low no beat is transferred on either stream, and a beat that the handshake shows there is discarded with the beats in flight
 
 Throughput
 ----------
