@@ -143,9 +143,23 @@ Every macro is flush with the core edge, on the placement grid with its pins on 
 Power grid
 ----------
 
-The grid has M1 and M2 rails along the rows, M5 straps 0.12 um wide at a 5.4 um pitch for each net (which also cross the macros' M4 supply pins), M6 straps 0.288 um and M7 straps 0.544 um at 10.8 um, and an M8 and M9 mesh of 1.6 um straps at 10.8 um. The M9 straps are the block's supply pins. The cut pitches of the M6 to M7, M7 to M8 and M8 to M9 connections keep the via arrays at the spacing of the layout deck.
+The grid has M1 and M2 rails along the rows, M5 straps 0.12 um wide at a 2.7 um pitch for each net (which also cross the macros' M4 supply pins), M6 straps 0.288 um at 5.4 um, M7 straps 0.544 um at 10.8 um, and an M8 and M9 mesh of 1.6 um straps at 10.8 um. The M9 straps are the block's supply pins. The cut pitches of the M6 to M7 and M7 to M8 connections (0.078 um) and of the M8 to M9 connection (0.114 um) keep the via arrays at the spacing of the layout deck.
 
-The drop budget is 3% of 0.7 V, 21 mV on each rail. The load is about 50 mW of macros (the stated 2 mW and 5 mW added to about 2.3 mW of Liberty power each) and an estimated 50 mW of cells, so about 140 mA over 41,900 um2, or 3.4 uA/um2. With every M9 strap a supply pin, the current crosses at most half an M5 pitch of rail, 2.7 um, before it meets a strap, and the lower straps carry it over at most half a 10.8 um pitch to the mesh. The pitches were chosen so that the rail segments between straps, not the mesh, dominate the drop. The figure that counts is the sign-off ``ir`` check on the routed layout with the workload's power.
+The drop budget is 3% of 0.7 V, 21 mV on each rail. The load is about 50.6 mW of macros (the stated 2 mW and 5 mW added to about 2.3 mW of Liberty power each) and the cells' power at TT. Each level of the grid drops about the distributed current times the strap resistance times the square of its pitch over 8. At the block's mean density of about 2 uA/um2 the chain from the rails to M8 drops under 2 mV, but the Booth multiplier rows of dequantization and smoothing draw about 20 times the mean, and there the M1 rails and their V1 cuts to the M5 straps carry most of the drop. The M5 and M6 pitches were therefore halved twice from the first grid. With OpenROAD's ``analyze_power_grid`` on one placement, using the sign-off command's sheet and via resistances and the M9 straps as sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 and M6 pitch (um)
+     - Worst drop, VDD and VSS (mV)
+   * - 5.4 and 10.8
+     - 26.4 and 25.9
+   * - 2.7 and 10.8
+     - 17.1 and 16.1
+   * - 2.7 and 5.4
+     - 11.8 and 10.8
+
+On the placed database with the scan-enable buffer tree, the same analysis gave 15.5 and 18.4 mV. These figures use default activity and typical-only macro views, so they are estimates. The figure that counts is the sign-off ``ir`` check on the routed layout with the workload's power.
 
 Timing budgets
 --------------

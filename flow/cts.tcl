@@ -33,9 +33,14 @@ proc latest_arrival {pins} {
 }
 
 proc earliest_arrival {pins} {
+  global earliest_pin
   set earliest 1e9
   foreach pin $pins {
-    set earliest [expr {min($earliest, [clock_arrival $pin fast min])}]
+    set arrival [clock_arrival $pin fast min]
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
   }
   return $earliest
 }
@@ -84,24 +89,44 @@ proc hang_branch {name} {
   }
   set candidates [lsort -real -decreasing -index 0 [lsort -real -index 1 $candidates]]
 
+  # predicted branch delay: a buffer, whose delay is learnt, and its wire
   set delay [dict get $branch delay]
+  set wire_ps_per_um 0.15
   set tried {}
   while 1 {
     set choice {}
     for {set radius 40.0} {$radius < 2000.0} {set radius [expr {2 * $radius}]} {
       foreach candidate $candidates {
         lassign $candidate arrival distance net label
-        if {$net ni $tried && $distance <= $radius && $arrival + $delay <= $high} {
+        set predicted [expr {$arrival + $delay + $wire_ps_per_um * $distance}]
+        if {$net ni $tried && $distance <= $radius && $predicted <= $high} {
           set choice $candidate
+          set chosen $predicted
           break
         }
       }
-      if {$choice ne "" && [lindex $choice 0] + $delay >= $low} {
+      if {$choice ne "" && $chosen >= $low} {
         break
       }
     }
     if {$choice eq ""} {
-      error "no trunk net is early enough for branch $name"
+      # nothing early enough: the earliest untried tap, and the report says so
+      set best 1e9
+      foreach candidate $candidates {
+        lassign $candidate arrival distance net label
+        set predicted [expr {$arrival + $delay + $wire_ps_per_um * $distance}]
+        if {$net ni $tried && $predicted < $best} {
+          set best $predicted
+          set choice $candidate
+        }
+      }
+      puts "branch $name: no trunk net reaches [format %.1f $high] ps, best predicted [format %.1f $best] ps"
+      if {[dict exists $branch registers]} {
+        puts "  earliest driving register $::earliest_pin"
+      }
+      if {$choice eq "" || ([dict exists $branch buffer] && [llength $tried] >= 4)} {
+        break
+      }
     }
     lassign $choice tap_arrival distance tap_net tap_label
     lappend tried $tap_net
@@ -134,7 +159,7 @@ proc hang_branch {name} {
     estimate_parasitics -placement
 
     set latest [latest_arrival [sink_pins $branch]]
-    set delay [expr {max($delay, $latest - $tap_arrival)}]
+    set delay [expr {max($delay, $latest - $tap_arrival - $wire_ps_per_um * $distance)}]
     dict set branch delay $delay
     lassign [branch_window $branch] low high
     if {$latest <= $high} {
@@ -199,6 +224,14 @@ estimate_parasitics -placement
 # A leaf buffer that the tree builder left far from its registers drives
 # a long wire whose slew breaks the clock-pin limit. It moves to the middle
 # of its sinks, and the wire moves to its input, where one pin hangs on it.
+# A middle that falls on a macro, between two pin channels, is left alone.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -232,14 +265,21 @@ foreach net [$block getNets] {
   lassign [$driver getAvgXY] found x y
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
-  if {[um [expr {abs($x - $centre_x) + abs($y - $centre_y)}]] > $leaf_reach_um / 2} {
+  set on_macro 0
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$centre_x > $x_min && $centre_x < $x_max && $centre_y > $y_min && $centre_y < $y_max} {
+      set on_macro 1
+    }
+  }
+  if {!$on_macro && [um [expr {abs($x - $centre_x) + abs($y - $centre_y)}]] > $leaf_reach_um / 2} {
     lassign [$inst getLocation] origin_x origin_y
     $inst setLocation [expr {round($origin_x + $centre_x - $x)}] [expr {round($origin_y + $centre_y - $y)}]
     incr moved
   }
 }
 puts "$moved leaf buffers moved to their sinks"
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 
 # ungated trunk
@@ -393,10 +433,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-# A hold repair that runs out of buffers leaves the rest to the later stages.
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 8 -verbose} message]} {
-  puts "hold repair stopped: $message"
-}
+repair_hold $hold_margin_ps 8
 set hold_count 0
 set hold_area 0.0
 set cell_area 0.0
@@ -413,7 +450,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 estimate_parasitics -placement
 

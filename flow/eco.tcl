@@ -45,17 +45,14 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-# A hold repair that runs out of buffers leaves the rest to the report.
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2} message]} {
-  puts "hold repair stopped: $message"
-}
+repair_hold $hold_margin_ps 2
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 
 # changed nets
 # Every net on a new, moved or resized cell loses its wires, so that the
@@ -89,7 +86,7 @@ dict for {name net} $changed {
 puts $report "added $added cells, resized $resized, rerouted [dict size $changed] nets"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
 
 set markers 0

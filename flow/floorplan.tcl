@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# The core is a whole number of 2.16 um steps high, the common multiple of
+# the core is a whole number of 2.16 um steps high, the common multiple of
 # the row height and the M4 pitch, so that the ring banks, flush with its
 # north edge, keep their pins on the M4 tracks. The die margin keeps the
 # outer rails and their vias inside the die.
@@ -99,8 +99,8 @@ set ring_master [[ord::get_db] findMaster fakeram7_256x256]
 set ring_width [um [$ring_master getWidth]]
 set ring_height [um [$ring_master getHeight]]
 set row_master [[ord::get_db] findMaster fakeram_256x64]
-set row_width [um [$row_master getWidth]]
-set row_height [um [$row_master getHeight]]
+set row_macro_width [um [$row_master getWidth]]
+set row_macro_height [um [$row_master getHeight]]
 
 # ring banks along the north edge, C0 and C1 around one pin channel and C2
 # and C3 around the other
@@ -114,15 +114,15 @@ put_macro [lindex $ring 3] [expr {$right - $ring_width}] $ring_y R0
 
 # quantized rows, a facing pair at the south-west corner
 put_macro [lindex $quant 0] $left $bottom MY
-put_macro [lindex $quant 1] [on_site [expr {$left + $row_width + $row_channel}]] $bottom R0
+put_macro [lindex $quant 1] [on_site [expr {$left + $row_macro_width + $row_channel}]] $bottom R0
 set quant_end [um [[[lindex $quant 1] getBBox] xMax]]
 
 # dequantized rows in the middle of the south edge, pins toward the channels
-set dequant_span [expr {3 * $row_width + 2 * $row_channel}]
+set dequant_span [expr {3 * $row_macro_width + 2 * $row_channel}]
 set dequant_x [on_site [expr {max($left + ($core_width - $dequant_span) / 2, $quant_end + $south_pin_gap)}]]
 put_macro [lindex $dequant 0] $dequant_x $bottom MY
-put_macro [lindex $dequant 1] [on_site [expr {$dequant_x + $row_width + $row_channel}]] $bottom R0
-put_macro [lindex $dequant 2] [on_site [expr {$dequant_x + 2 * ($row_width + $row_channel)}]] $bottom R0
+put_macro [lindex $dequant 1] [on_site [expr {$dequant_x + $row_macro_width + $row_channel}]] $bottom R0
+put_macro [lindex $dequant 2] [on_site [expr {$dequant_x + 2 * ($row_macro_width + $row_channel)}]] $bottom R0
 
 # macro legality
 check_macros $block
@@ -137,7 +137,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-# The streams cross the logic band between the south and north macro rows,
+# the streams cross the logic band between the south and north macro rows,
 # bits in order. Clock, reset and scan enter between the two south groups.
 proc spread_pins {names layer edge low high} {
   global die_width die_height pin_size
@@ -157,7 +157,7 @@ proc spread_pins {names layer edge low high} {
 
 set pin_size($pin_layer_horizontal) {0.096 0.024}
 set pin_size($pin_layer_vertical) {0.024 0.096}
-set band_low [expr {$bottom + $row_height + $macro_halo + 2}]
+set band_low [expr {$bottom + $row_macro_height + $macro_halo + 2}]
 set band_high [expr {$ring_y - $macro_halo - 2}]
 
 set west_pins {}

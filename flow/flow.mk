@@ -10,7 +10,7 @@ FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) FLOW
 OPENROAD := openroad -no_init -exit
 
 # Liberty, unpacked at run time
-# Slow and fast views of RVT, LVT and SLVT; the flow through placement reads
+# slow and fast views of RVT, LVT and SLVT; the flow through placement reads
 # the slow RVT and LVT ones, the later stages the rest.
 LIB_SOURCE := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_LIBS := $(foreach vt,R L SL,$(foreach corner,SS FF, \
@@ -41,8 +41,8 @@ $(FLOW_BUILD)/lib/%.lib: $(LIB_SOURCE)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Content stamps
-# A stage depends on the stamp of its inputs, which is rewritten only when
+# content stamps
+# a stage depends on the stamp of its inputs, which is rewritten only when
 # their content or the stage's variables change, so a touched but unchanged
 # file redoes nothing.
 define flow_stamp
@@ -51,7 +51,6 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs one stage, keeps its log and run time, and shows the log's end on failure.
 define flow_run
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	@echo "flow: $(1)"

@@ -6,7 +6,7 @@ set_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# The synthesis buffers go, so that repair sizes the nets afresh.
+# the synthesis buffers go, so that repair sizes the nets afresh.
 remove_buffers
 
 # port buffers

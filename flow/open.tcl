@@ -9,7 +9,7 @@ foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
 
-# Reads an SDC with every object query that matches nothing turned into an
+# reads an SDC with every object query that matches nothing turned into an
 # error, since OpenSTA only warns and then drops the constraint.
 proc read_constraints {sdc} {
   rename ::sta::sta_warn ::sta::sta_warn_plain
@@ -79,7 +79,7 @@ proc check_supplies {block} {
   puts "every supply pin is connected"
 }
 
-# Fails on any endpoint without a timing check. check_setup warns through
+# fails on any endpoint without a timing check. check_setup warns through
 # the logger, so its text is captured rather than redirected.
 proc check_constrained {file} {
   with_output_to_variable text {

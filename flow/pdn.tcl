@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros
-# The core's M5 straps run over every macro and drop onto its M4 supply pins.
+# the core's M5 straps run over every macro and drop onto its M4 supply pins.
 define_pdn_grid -name macros -macro -cells $macro_masters -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
 add_pdn_connect -grid macros -layers {M4 M5}
 

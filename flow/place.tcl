@@ -14,7 +14,7 @@ global_connect
 
 # repair and legalization
 estimate_parasitics -placement
-# Repair skips nets held constant, so scan_en is let go for its buffer tree
+# repair skips nets held constant, so scan_en is let go for its buffer tree
 # and then held at 0 again as the functional constraints have it.
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -17,14 +17,14 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/route_c
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 8
+repair_hold $hold_margin_ps 4
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
 check_placement -verbose
 
@@ -40,7 +40,7 @@ check_antennas -report_file $reports/route_antennas_global.txt
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $reports/route_antennas.txt
 
 set markers 0

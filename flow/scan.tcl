@@ -4,7 +4,7 @@ source [file dirname [info script]]/../scripts/scan_swap.tcl
 read_db $build/floorplan.odb
 set block [ord::get_db_block]
 
-set swapped [swap_scan_flops $block]
+set swapped [swap_scan_flops $block $flop_cell $scan_cell]
 
 set plain 0
 set scan 0

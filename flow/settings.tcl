@@ -25,7 +25,7 @@ foreach vt $cell_vts {
 }
 
 # cell selection
-# Plain flops without a scan twin stay out, so that every flop maps to
+# plain flops without a scan twin stay out, so that every flop maps to
 # DFFHQNx1 and the scan swap only exchanges it for SDFHx1.
 set flop_vt R
 set flop_cell DFFHQNx1_ASAP7_75t_$flop_vt
@@ -37,14 +37,14 @@ set buffer_cell {BUFx2_ASAP7_75t_R A Y}
 
 # synthesis
 set clock_period_ps 1250
-set abc_delay_ps 1000
+# ABC maps for the period less 250 ps, left for wires and the placed repair
+set abc_delay_ps [expr {$clock_period_ps - 250}]
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # floorplan
 set utilization 0.56
 set aspect_ratio [expr {228.0 / 176.0}]
 set site asap7sc7p5t
-set row_height 0.270
 set site_width 0.054
 set m4_pitch 0.048
 set macro_grid 2.160
@@ -68,13 +68,15 @@ set scan_chains 8
 set scan_band 5.0
 
 # power grid
+# the M5 and M6 pitches are set by the dense multiplier rows, where the rails
+# and their stacked vias to M5 carry most of the static drop
 set rail_width 0.018
 set m5_width 0.120
 set m5_spacing 0.072
-set m5_pitch 5.400
+set m5_pitch 2.700
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 10.800
+set m6_pitch 5.400
 set m7_width 0.544
 set m7_spacing 0.192
 set m7_pitch 10.800

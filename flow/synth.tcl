@@ -34,7 +34,7 @@ synth -top dclf -hieropt -booth -arith_tree -noabc -extra-map $adder_map -run :c
 opt_clean -purge
 
 # register names
-# Each flop is named after the register bit that it holds before mapping, so
+# each flop is named after the register bit that it holds before mapping, so
 # that the equivalence and scan scripts can find it in the netlist.
 splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*}
@@ -71,7 +71,7 @@ foreach name [split [string trim [tee -q -s result.string select -list t:DFFHQN*
   dict incr flops $unit
 }
 
-# The hierarchy listing gives each module's own cells, indented by depth,
+# the hierarchy listing gives each module's own cells, indented by depth,
 # so a unit's figures are the sums over its lines.
 set handle [open $reports/synth_stat.txt]
 set order {}

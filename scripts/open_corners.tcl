@@ -49,6 +49,19 @@ proc clock_arrival {pin corner side} {
   return [tcl::mathfunc::$side {*}$found]
 }
 
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+# general exclusion of *xp* cells bars from every other repair. A repair
+# that runs out of buffers leaves the rest to the later stages.
+proc repair_hold {margin_ps max_percent} {
+  set delay_cells [get_lib_cells */HB*xp67_*]
+  unset_dont_use $delay_cells
+  set failed [catch {repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $max_percent -verbose} message]
+  set_dont_use $delay_cells
+  if {$failed} {
+    puts "hold repair stopped: $message"
+  }
+}
+
 # corners
 # Setup is repaired at SS and hold at FF, in one session. A report session
 # adds the typical corner, at which the clock-pin slew limit applies.
@@ -83,3 +96,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+
+# Buffers that the tree builder or repair puts on long nets can land on a
+# macro, 84 um tall for a ring bank, so legalization may move a cell up to
+# 200 rows.
+set legal_reach {2000 200}

@@ -1,10 +1,3 @@
-# Stitches every SDFH flop into chains by placement. The flops are cut into
-# vertical strips of equal count, west to east, one chain a strip. A chain
-# climbs the west half of its strip and comes back down the east half, row
-# band by row band, so that both of its ends lie near the south edge where
-# scan_in and scan_out are. SDFHx1 gives QN = !SI in shift, so the data
-# inverts at every flop of a chain.
-
 proc flop_order {flops band ascending} {
   set keyed {}
   foreach flop $flops {
@@ -23,7 +16,6 @@ proc flop_order {flops band ascending} {
   return $order
 }
 
-# A port buffer placed beside the port, left for detailed placement to legalize.
 proc port_buffer {block master name input output port} {
   set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $input
@@ -36,7 +28,7 @@ proc port_buffer {block master name input output port} {
   return $buffer
 }
 
-# Gives the port a net of its own, since the netlist may tie several scan
+# gives the port a net of its own, since the netlist may tie several scan
 # outputs to one constant net, and removes the cells that then drive nothing.
 proc free_port_net {block port} {
   set dead [list [$port getNet]]
@@ -75,6 +67,12 @@ proc free_port_net {block port} {
   return $net
 }
 
+# stitches every SDFH flop into chains by placement. The flops are cut into
+# vertical strips of equal count, west to east, one chain a strip. A chain
+# climbs the west half of its strip and comes back down the east half, row
+# band by row band, so that both of its ends lie near the south edge where
+# scan_in and scan_out are. SDFHx1 gives QN = !SI in shift, so the data
+# inverts at every flop of a chain.
 proc stitch_scan_chains {block chain_count buffer_master band listing} {
   set dbu [$block getDbUnitsPerMicron]
   set flops {}
@@ -127,7 +125,7 @@ proc stitch_scan_chains {block chain_count buffer_master band listing} {
   return $total
 }
 
-# Follows each chain from its scan_in port through SI and QN, and through
+# follows each chain from its scan_in port through SI and QN, and through
 # any buffers that repair added, to its scan_out port.
 proc next_in_chain {net chain} {
   set nets [list $net]

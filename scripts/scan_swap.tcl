@@ -1,21 +1,21 @@
-# Replaces every DFFHQNx1 by SDFHx1 of the same threshold voltage, under the
-# same name, with SE on scan_en. SI takes the flop's own QN until the chains
+# replaces every flop of the synthesis cell by its scan twin, under the same
+# name, with SE on scan_en. SI takes the flop's own QN until the chains
 # are stitched, which gives each output the one scan load that it will carry
 # and keeps a constant net of thousands of pins out of global placement.
-proc swap_scan_flops {block} {
+proc swap_scan_flops {block flop_cell scan_cell} {
   set db [ord::get_db]
+  set scan_master [$db findMaster $scan_cell]
   set scan_enable [[$block findBTerm scan_en] getNet]
   set count 0
 
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx1_ASAP7_75t_([A-Z]+)$} $master -> vt]} {
-      if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
-        error "flop [$inst getName] ($master) has no scan twin"
+    if {$master ne $flop_cell} {
+      if {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
+        error "flop [$inst getName] ($master) is not $flop_cell"
       }
       continue
     }
-    set scan_master [$db findMaster SDFHx1_ASAP7_75t_$vt]
 
     set name [$inst getName]
     set clock [[$inst findITerm CLK] getNet]
