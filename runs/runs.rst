@@ -25,7 +25,7 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - \-
      - \-
      - 9,762 placed (8,748 synthesized)
-     - ``r01_first_placement.rst``
+     - record r01
    * - r02
      - 9eba67c
      - detailed placement, scan stitched (CI run on a clean clone); M5 and M6 straps at 2.7 and 5.4 um

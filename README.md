@@ -51,7 +51,7 @@ The test command is:
 
     make ci
 
-It runs the model's self-check, regenerates the test cases and the cosine ROM and compares them, runs `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, runs the flow through scan stitching and detailed placement, runs `signoff run --early` on the placed database, and runs the project's own checks: the floorplan and scan check, the four-state reset simulation, and three of the bad inputs that these checks must fail on.
+It takes about 24 minutes on 12 threads. It runs the model's self-check, regenerates the test cases and the cosine ROM and compares them, runs `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, runs the flow through scan stitching and detailed placement, runs `signoff run --early` on the placed database, and runs the project's own checks: the floorplan and scan check, the four-state reset simulation, and three of the bad inputs that these checks must fail on.
 
 Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, ECO and finishing, which stops at the clock tree today), `make scan-shift-sim` (a shift through all eight chains of the stitched netlist, about ten minutes in Icarus), `make faults` (every bad input).
 
