@@ -4,15 +4,22 @@
 BACKEND_COMMON := scripts/open_corners.tcl flow/settings.tcl $(SDC_FUNC)
 BACKEND_REPORTS := $(FLOW_BUILD)/reports
 
-.PHONY: flow-cts flow-route flow-eco flow-finish backend
+.PHONY: flow-clock-tree flow-cts flow-route flow-eco flow-finish backend
 
+flow-clock-tree: $(FLOW_BUILD)/clock_tree.odb
 flow-cts: $(BACKEND_REPORTS)/cts_clock.txt
 flow-route: $(FLOW_BUILD)/route.odb
 flow-eco: $(FLOW_BUILD)/eco.odb
 flow-finish: $(FLOW_BUILD)/final.gds $(BACKEND_REPORTS)/final_clock.txt
 backend: flow-cts flow-finish
 
-$(FLOW_STAMPS)/cts: $(FLOW_BUILD)/place.odb flow/cts.tcl $(BACKEND_COMMON) FORCE
+$(FLOW_STAMPS)/clock_tree: $(FLOW_BUILD)/place.odb flow/clock_tree.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/clock_tree.odb: $(FLOW_STAMPS)/clock_tree
+	$(call flow_run,clock_tree,$(OPENROAD) flow/clock_tree.tcl)
+
+$(FLOW_STAMPS)/cts: $(FLOW_BUILD)/clock_tree.odb flow/cts.tcl $(BACKEND_COMMON) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts

@@ -1,425 +1,319 @@
-set stage_input place.odb
+set stage_input clock_tree.odb
 source [file dirname [info script]]/../scripts/open_corners.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 set clock_buffer BUFx12_ASAP7_75t_L
+set group_buffer BUFx16f_ASAP7_75t_L
 set setup_margin_ps 20
-set hold_margin_ps 15
-
-# SRAM clock lead over the registers that drive the macro, at FF
-# The lower bound meets the macros' 50 ps input hold by skew. The upper one
-# keeps the read data (218 ps clock to output, less the derate) clear of
-# the hold time of the registers that capture it.
-set sram_lead_min_ps 60.0
-set sram_lead_max_ps 110.0
-
-# scattered registers
-# A leaf sink farther than leaf_reach_um from its buffer is moved to a
-# branch of its own, which must arrive within this window of the mean.
-set leaf_reach_um 40.0
-set register_early_ps 25.0
-set register_late_ps 15.0
+set hold_margin_ps 5
 
 proc um {value} {
   global block
   return [expr {double($value) / [$block getDbUnitsPerMicron]}]
 }
 
-proc latest_arrival {pins} {
-  set latest 0.0
-  foreach pin $pins {
-    set latest [expr {max($latest, [clock_arrival $pin fast max])}]
-  }
-  return $latest
+proc fast_arrival {pin} {
+  return [expr {([clock_arrival $pin fast min] + [clock_arrival $pin fast max]) / 2}]
 }
 
-proc earliest_arrival {pins} {
-  global earliest_pin
-  set earliest 1e9
-  foreach pin $pins {
-    set arrival [clock_arrival $pin fast min]
-    if {$arrival < $earliest} {
-      set earliest $arrival
-      set earliest_pin [get_full_name $pin]
-    }
-  }
-  return $earliest
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
-
-# Window for the latest fast-corner arrival at a branch's sinks. An SRAM
-# branch counts back from the registers that drive the macros, which move
-# as other branches load the trunk.
-proc branch_window {branch} {
-  global sram_lead_min_ps sram_lead_max_ps
-  if {[dict exists $branch registers]} {
-    set earliest [earliest_arrival [dict get $branch registers]]
-    return [list [expr {$earliest - $sram_lead_max_ps}] [expr {$earliest - $sram_lead_min_ps}]]
-  }
-  return [dict get $branch window]
-}
-
-proc sink_pins {branch} {
-  set pins {}
-  foreach iterm [dict get $branch sinks] {
-    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  return $pins
-}
-
-# Hangs a branch's sinks on one new buffer below the ungated trunk, on the
-# latest trunk net that keeps them inside their window. Taps are sought
-# near the sinks first, because a long branch wire loads the trunk and
-# delays every register below it. The branch delay is measured after each
-# insertion, and a branch that comes out late moves up the trunk.
-proc hang_branch {name} {
-  global branches trunk trunk_driver block clock_buffer
-  set branch [dict get $branches $name]
-  set sinks [dict get $branch sinks]
-  lassign [dict get $branch centre] centre_x centre_y
-  lassign [branch_window $branch] low high
-
-  set candidates {}
-  foreach net $trunk {
-    lassign [dict get $trunk_driver $net] x y label
-    if {$label eq "clk"} {
-      set arrival 0.0
-    } else {
-      set arrival [clock_arrival [get_pins $label] fast max]
-    }
-    lappend candidates [list $arrival [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $net $label]
-  }
-  set candidates [lsort -real -decreasing -index 0 [lsort -real -index 1 $candidates]]
-
-  # predicted branch delay: a buffer, whose delay is learnt, and its wire
-  set delay [dict get $branch delay]
-  set wire_ps_per_um 0.15
-  set tried {}
-  while 1 {
-    set choice {}
-    for {set radius 40.0} {$radius < 2000.0} {set radius [expr {2 * $radius}]} {
-      foreach candidate $candidates {
-        lassign $candidate arrival distance net label
-        set predicted [expr {$arrival + $delay + $wire_ps_per_um * $distance}]
-        if {$net ni $tried && $distance <= $radius && $predicted <= $high} {
-          set choice $candidate
-          set chosen $predicted
-          break
-        }
-      }
-      if {$choice ne "" && $chosen >= $low} {
-        break
-      }
-    }
-    if {$choice eq ""} {
-      # nothing early enough: the earliest untried tap, and the report says so
-      set best 1e9
-      foreach candidate $candidates {
-        lassign $candidate arrival distance net label
-        set predicted [expr {$arrival + $delay + $wire_ps_per_um * $distance}]
-        if {$net ni $tried && $predicted < $best} {
-          set best $predicted
-          set choice $candidate
-        }
-      }
-      puts "branch $name: no trunk net reaches [format %.1f $high] ps, best predicted [format %.1f $best] ps"
-      if {[dict exists $branch registers]} {
-        puts "  earliest driving register $::earliest_pin"
-      }
-      if {$choice eq "" || ([dict exists $branch buffer] && [llength $tried] >= 4)} {
-        break
-      }
-    }
-    lassign $choice tap_arrival distance tap_net tap_label
-    lappend tried $tap_net
-
-    if {[dict exists $branch buffer]} {
-      set old [dict get $branch buffer]
-      set old_net [[$old findITerm Y] getNet]
-      foreach iterm $sinks {
-        $iterm disconnect
-      }
-      odb::dbInst_destroy $old
-      odb::dbNet_destroy $old_net
-    } else {
-      foreach iterm $sinks {
-        $iterm disconnect
-      }
-    }
-    foreach iterm $sinks {
-      $iterm connect $tap_net
-    }
-    estimate_parasitics -placement
-    # insert_buffer appends a number to both names
-    set made [insert_buffer -buffer_cell $clock_buffer -net [get_nets [$tap_net getName]] \
-      -load_pins [sink_pins $branch] -location [list $centre_x $centre_y] \
-      -buffer_name [dict get $branch prefix] -net_name [dict get $branch prefix]]
-    set buffer [sta::sta_to_db_inst $made]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    dict set branch buffer $buffer
-    dict set branch tap $tap_label
-    estimate_parasitics -placement
-
-    set latest [latest_arrival [sink_pins $branch]]
-    set delay [expr {max($delay, $latest - $tap_arrival - $wire_ps_per_um * $distance)}]
-    dict set branch delay $delay
-    lassign [branch_window $branch] low high
-    if {$latest <= $high} {
-      break
-    }
-  }
-  dict set branches $name $branch
-}
-
-# Groups sinks that lie within leaf_reach_um of a seed, as {x y {iterms}}.
-proc cluster_sinks {entries} {
-  global leaf_reach_um
-  set clusters {}
-  while {[llength $entries]} {
-    lassign [lindex $entries 0] seed_x seed_y
-    set members {}
-    set rest {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach entry $entries {
-      lassign $entry x y iterm
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_reach_um} {
-        lappend members $iterm
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      } else {
-        lappend rest $entry
-      }
-    }
-    lappend clusters [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
-    set entries $rest
-  }
-  return $clusters
-}
-
-# SRAM clock pins off the tree
-# The tree builder would balance the macros with the registers. They are
-# taken off here and hung on early branches once the tree is built.
-set clock_port [$block findBTerm clk]
-set clock_net [$clock_port getNet]
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  if {[$pin getNet] ne $clock_net} {
-    error "[$inst getName]/clk is not on the clock port's net"
-  }
-  $pin disconnect
-  lappend sram_pins $pin
-}
-puts "[llength $sram_pins] SRAM clock pins taken off the tree"
-
-# register tree
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# leaf buffers
-# A leaf buffer that the tree builder left far from its registers drives
-# a long wire whose slew breaks the clock-pin limit. It moves to the middle
-# of its sinks, and the wire moves to its input, where one pin hangs on it.
-# A middle that falls on a macro, between two pin channels, is left alone.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set moved 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    set master [[[$load getInst] getMaster] getName]
-    if {![string match *DF* $master] && ![string match ICG* $master]} {
-      set count 0
-      break
-    }
-    lassign [$load getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  if {$count == 0} {
-    continue
-  }
-  set inst [$driver getInst]
-  lassign [$driver getAvgXY] found x y
-  set centre_x [expr {$sum_x / $count}]
-  set centre_y [expr {$sum_y / $count}]
-  set on_macro 0
-  foreach box $macro_boxes {
-    lassign $box x_min y_min x_max y_max
-    if {$centre_x > $x_min && $centre_x < $x_max && $centre_y > $y_min && $centre_y < $y_max} {
-      set on_macro 1
-    }
-  }
-  if {!$on_macro && [um [expr {abs($x - $centre_x) + abs($y - $centre_y)}]] > $leaf_reach_um / 2} {
-    lassign [$inst getLocation] origin_x origin_y
-    $inst setLocation [expr {round($origin_x + $centre_x - $x)}] [expr {round($origin_y + $centre_y - $y)}]
-    incr moved
-  }
-}
-puts "$moved leaf buffers moved to their sinks"
-detailed_placement -max_displacement $legal_reach
-estimate_parasitics -placement
-
-# ungated trunk
-# Only nets above every clock gate can take a branch, and each candidate
-# is the output of a tree buffer or the port itself.
-set trunk [list $clock_net]
-lassign [$clock_port getFirstPinLocation] found x y
-set trunk_driver [dict create $clock_net [list [um $x] [um $y] clk]]
-set frontier [list $clock_net]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || ![$load isInputSignal]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      set child [$output getNet]
-      if {$child eq "NULL"} {
-        continue
-      }
-      lassign [$output getAvgXY] found x y
-      dict set trunk_driver $child [list [um $x] [um $y] [$inst getName]/Y]
-      lappend trunk $child
-      lappend next $child
-    }
-  }
-  set frontier $next
-}
-puts "[llength $trunk] ungated trunk nets"
-
-# scattered registers
-# The tree builder serves a few scattered sinks, such as the ungated control
-# registers, from one leaf with a long star wire, whose slew breaks the
-# clock-pin limit at the typical corner.
-set branches [dict create]
-set register_clocks {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
-    lappend register_clocks $pin
-  }
-}
-set mean 0.0
-foreach pin $register_clocks {
-  set mean [expr {$mean + [clock_arrival $pin fast max]}]
-}
-set mean [expr {$mean / [llength $register_clocks]}]
-set index 0
-foreach net $trunk {
-  lassign [dict get $trunk_driver $net] driver_x driver_y
-  set far {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal] || ![string match *DF* [[[$load getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [$load getAvgXY] found x y
-    set x [um $x]
-    set y [um $y]
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach_um} {
-      lappend far [list $x $y $load]
-    }
-  }
-  foreach cluster [cluster_sinks $far] {
-    lassign $cluster x y members
-    dict set branches registers_$index [dict create sinks $members centre [list $x $y] delay 20.0 \
-      prefix clock_leaf window [list [expr {$mean - $register_early_ps}] [expr {$mean + $register_late_ps}]]]
-    incr index
-  }
-}
-puts "$index branches for scattered registers"
 
 # SRAM groups
-# Macros whose clock pins face one channel share a branch buffer.
-set groups {}
-foreach pin $sram_pins {
-  lassign [$pin getAvgXY] found x y
-  lappend groups [list [um $x] [um $y] $pin]
+# Macros whose clock pins face one channel share a group buffer.
+set group_reach_um 40.0
+set entries {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne "NULL"} {
+      error "[$inst getName]/clk is already on a clock net"
+    }
+    lassign [$pin getAvgXY] found x y
+    lappend entries [list [um $x] [um $y] $pin]
+  }
 }
-foreach cluster [cluster_sinks $groups] {
-  lassign $cluster x y members
+set groups {}
+while {[llength $entries]} {
+  lassign [lindex $entries 0] seed_x seed_y
+  set members {}
+  set rest {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $entries {
+    lassign $entry x y pin
+    if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach_um} {
+      lappend members $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    } else {
+      lappend rest $entry
+    }
+  }
+  lappend groups [dict create pins $members centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]]
+  set entries $rest
+}
+puts "[llength $groups] SRAM groups"
+
+# registers whose paths end at each group's macros
+set index 0
+foreach group $groups {
   set data_pins {}
-  foreach iterm $members {
+  foreach iterm [dict get $group pins] {
     set inst [$iterm getInst]
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [[$input getMTerm] getName] ne "clk" && [$input getNet] ne "NULL"} {
-        lappend data_pins [get_pins [$inst getName]/[[$input getMTerm] getName]]
+        lappend data_pins [sta_pin $input]
       }
     }
   }
   set drivers {}
   foreach start [get_fanin -to $data_pins -flat -startpoints_only -only_cells] {
-    set master [get_property $start ref_name]
-    if {[string match *DFF* $master] || [string match SDF* $master]} {
-      lappend drivers [get_pins [get_full_name $start]/CLK]
+    set clock_pin [get_pins -quiet [get_full_name $start]/CLK]
+    if {[llength $clock_pin] && ![string match ICG* [get_property $start ref_name]]} {
+      lappend drivers $clock_pin
     }
   }
-  dict set branches sram_$index [dict create sinks $members centre [list $x $y] delay 20.0 \
-    prefix sram_clock registers $drivers]
+  dict set group drivers $drivers
+  lset groups $index $group
   incr index
 }
 
-# branches
-# Later branches load the trunk too, so every branch is measured again
-# after the first pass, and one that left its window is hung once more.
-foreach name [dict keys $branches] {
-  hang_branch $name
+# Lead of each group at FF: the earliest driving register less the latest macro clock pin.
+proc group_leads {} {
+  global groups
+  set leads {}
+  foreach group $groups {
+    set earliest 1e9
+    foreach pin [dict get $group drivers] {
+      set earliest [expr {min($earliest, [fast_arrival $pin])}]
+    }
+    set latest 0.0
+    foreach iterm [dict get $group pins] {
+      set latest [expr {max($latest, [fast_arrival [sta_pin $iterm]])}]
+    }
+    lappend leads [expr {$earliest - $latest}]
+  }
+  return $leads
+}
+
+# SRAM branch
+# The macros hang on a branch of their own from the clock pin, so that
+# their long wires load no register trunk. Each group's wire leaves the
+# pin northward, runs across the logic band and then into its pin channel,
+# with a repeater every repeater_um.
+set repeater_um 70.0
+set band_margin_um 4.0
+set clock_net [[$block findBTerm clk] getNet]
+lassign [[$block findBTerm clk] getFirstPinLocation] found x y
+set root_x [um $x]
+set root_y [expr {[um $y] + $band_margin_um}]
+set core [$block getCoreArea]
+set core_middle [um [expr {([$core yMin] + [$core yMax]) / 2}]]
+set band_low [um [$core yMin]]
+set band_high [um [$core yMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[um [$box yMin]] > $core_middle} {
+      set band_high [expr {min($band_high, [um [$box yMin]])}]
+    } else {
+      set band_low [expr {max($band_low, [um [$box yMax]])}]
+    }
+  }
+}
+
+set all_pins {}
+foreach group $groups {
+  foreach iterm [dict get $group pins] {
+    $iterm connect $clock_net
+    lappend all_pins [sta_pin $iterm]
+  }
 }
 estimate_parasitics -placement
-foreach name [dict keys $branches] {
-  set branch [dict get $branches $name]
-  lassign [branch_window $branch] low high
-  if {[latest_arrival [sink_pins $branch]] > $high} {
-    hang_branch $name
+set made [insert_buffer -buffer_cell $clock_buffer -net [get_nets [$clock_net getName]] -load_pins $all_pins \
+  -location [list $root_x $root_y] -buffer_name sram_clock_root -net_name sram_clock_root]
+set root [sta::sta_to_db_inst $made]
+set root_net [[$root findITerm Y] getNet]
+$root_net setSigType CLOCK
+
+set index 0
+foreach group $groups {
+  lassign [dict get $group centre] centre_x centre_y
+  set pins {}
+  foreach iterm [dict get $group pins] {
+    lappend pins [sta_pin $iterm]
   }
+  set made [insert_buffer -buffer_cell $group_buffer -net [get_nets [$root_net getName]] -load_pins $pins \
+    -location [list $centre_x $centre_y] -buffer_name sram_clock_group -net_name sram_clock_group]
+  set head [sta::sta_to_db_inst $made]
+  [[$head findITerm Y] getNet] setSigType CLOCK
+
+  if {$centre_y > $core_middle} {
+    set band_y [expr {$band_high - $band_margin_um}]
+  } else {
+    set band_y [expr {$band_low + $band_margin_um}]
+  }
+  set legs [list [expr {abs($band_y - $root_y)}] [expr {abs($centre_x - $root_x)}] [expr {abs($centre_y - $band_y)}]]
+  set length [tcl::mathop::+ {*}$legs]
+  set count [expr {int($length / $repeater_um)}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set along [expr {$length * $step / ($count + 1)}]
+    if {$along <= [lindex $legs 0]} {
+      set x $root_x
+      set y [expr {$root_y + ($band_y > $root_y ? $along : -$along)}]
+    } elseif {$along <= [lindex $legs 0] + [lindex $legs 1]} {
+      set x [expr {$root_x + ($centre_x > $root_x ? 1 : -1) * ($along - [lindex $legs 0])}]
+      set y $band_y
+    } else {
+      set x $centre_x
+      set y [expr {$band_y + ($centre_y > $band_y ? 1 : -1) * ($along - [lindex $legs 0] - [lindex $legs 1])}]
+    }
+    set made [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$head getName]/A] \
+      -location [list $x $y] -buffer_name sram_clock_repeater -net_name sram_clock_repeated]
+    set head [sta::sta_to_db_inst $made]
+    [[$head findITerm Y] getNet] setSigType CLOCK
+  }
+  dict set group head $head
+  dict set group stages [expr {$count + 1}]
+  lset groups $index $group
+  incr index
 }
 estimate_parasitics -placement
-set report [open $reports/cts_branches.txt w]
-puts $report [format "%-24s %-26s %8s %8s %8s  %s" branch tap low high latest sinks]
-dict for {name branch} $branches {
-  lassign [branch_window $branch] low high
-  set latest [latest_arrival [sink_pins $branch]]
-  set sinks {}
-  foreach iterm [dict get $branch sinks] {
-    lappend sinks [[$iterm getInst] getName]
+
+# branch delay
+# Even from the clock pin, the branch to the ring banks' pins, at the north
+# ends of their channels, is slower than the register tree at FF. Delay
+# stages therefore go in front of the register tree at the pin until every
+# group leads by sram_lead_aim_ps, which leaves room for the routed wires.
+# A group that then leads by more than sram_lead_max_ps gets delay stages
+# of its own. Each stage is measured at FF, where buffer delay is least.
+set sram_lead_min_ps 60.0
+set sram_lead_aim_ps 75.0
+set sram_lead_max_ps 110.0
+set delay_cell BUFx2_ASAP7_75t_L
+set delay_stages_max 24
+set leads [group_leads]
+puts "SRAM group leads before delay stages: [lmap lead $leads {format %.1f $lead}]"
+
+# One stage is measured first, and the count that the rest need follows
+# from its delay, so that the leads are timed only a few times. Later
+# stages come out slower than the first, so each round adds only 80% of
+# the estimate and the next round corrects it.
+proc register_delay {count} {
+  global clock_buffer clock_net register_loads root_x root_y
+  for {set step 0} {$step < $count} {incr step} {
+    set made [insert_buffer -buffer_cell $clock_buffer -net [get_nets [$clock_net getName]] -load_pins $register_loads \
+      -location [list $root_x $root_y] -buffer_name clock_root_delay -net_name clock_root_delayed]
+    [[[sta::sta_to_db_inst $made] findITerm Y] getNet] setSigType CLOCK
+    set register_loads [list [get_pins [get_full_name $made]/A]]
   }
-  puts $report [format "%-24s %-26s %8.1f %8.1f %8.1f  %s" [[dict get $branch buffer] getName] [dict get $branch tap] \
-    $low $high $latest [join $sinks " "]]
-  if {$latest > $high} {
-    puts $report "  late by [format %.1f [expr {$latest - $high}]] ps"
+  estimate_parasitics -placement
+}
+
+proc group_delay {index count} {
+  global groups delay_cell
+  set group [lindex $groups $index]
+  for {set step 0} {$step < $count} {incr step} {
+    set head [dict get $group head]
+    lassign [[$head findITerm A] getAvgXY] found x y
+    set made [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$head getName]/A] \
+      -location [list [um $x] [um $y]] -buffer_name sram_clock_delay -net_name sram_clock_delayed]
+    set head [sta::sta_to_db_inst $made]
+    [[$head findITerm Y] getNet] setSigType CLOCK
+    dict set group head $head
+    dict incr group delay_stages
   }
+  lset groups $index $group
+}
+
+set register_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [$root getName]} {
+    lappend register_loads [sta_pin $iterm]
+  }
+}
+set common 0
+set step_ps 0.0
+while {[tcl::mathfunc::min {*}$leads] < $sram_lead_aim_ps && $common < $delay_stages_max} {
+  set shortfall [expr {$sram_lead_aim_ps - [tcl::mathfunc::min {*}$leads]}]
+  set count [expr {$step_ps > 0 ? max(1, int(ceil($shortfall / $step_ps))) : 1}]
+  set before [tcl::mathfunc::min {*}$leads]
+  register_delay $count
+  incr common $count
+  set leads [group_leads]
+  set step_ps [expr {max(5.0, ([tcl::mathfunc::min {*}$leads] - $before) / $count)}]
+}
+puts "$common delay stages in front of the register tree, leads [lmap lead $leads {format %.1f $lead}]"
+
+set target_ps [expr {($sram_lead_aim_ps + $sram_lead_max_ps) / 2}]
+set index 0
+foreach group $groups {
+  dict set group delay_stages 0
+  lset groups $index $group
+  incr index
+}
+set steps [lrepeat [llength $groups] 0.0]
+for {set round 0} {$round < 5} {incr round} {
+  set changed 0
+  set before $leads
+  set counts {}
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set lead [lindex $leads $index]
+    set step [lindex $steps $index]
+    set count 0
+    if {$lead > $sram_lead_max_ps} {
+      set count [expr {$step > 0 ? max(1, int(0.8 * ($lead - $target_ps) / $step)) : 1}]
+    }
+    if {$count > 0 && [dict get [lindex $groups $index] delay_stages] + $count <= $delay_stages_max} {
+      group_delay $index $count
+      set changed 1
+    }
+    lappend counts $count
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+  set leads [group_leads]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set count [lindex $counts $index]
+    if {$count > 0} {
+      lset steps $index [expr {max(3.0, ([lindex $before $index] - [lindex $leads $index]) / $count)}]
+    }
+  }
+  puts "round $round: group leads [lmap lead $leads {format %.1f $lead}]"
+}
+
+set report [open $reports/cts_sram.txt w]
+puts $report "$common delay stages in front of the register tree"
+puts $report [format "%-6s %8s %8s %8s  %s" group stages delays "lead ps" macros]
+set index 0
+foreach group $groups {
+  set names {}
+  foreach iterm [dict get $group pins] {
+    lappend names [[$iterm getInst] getName]
+  }
+  puts $report [format "%-6d %8d %8d %8.1f  %s" $index [dict get $group stages] [dict get $group delay_stages] \
+    [lindex $leads $index] [join $names " "]]
+  if {[lindex $leads $index] < $sram_lead_min_ps || [lindex $leads $index] > $sram_lead_max_ps} {
+    puts $report "  outside $sram_lead_min_ps to $sram_lead_max_ps ps"
+  }
+  incr index
 }
 close $report
-puts [exec cat $reports/cts_branches.txt]
+puts [exec cat $reports/cts_sram.txt]
+detailed_placement -max_displacement $legal_reach
+estimate_parasitics -placement
 
 # constraints with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # scan enable tree

@@ -2,8 +2,8 @@ set stage_input route.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/../scripts/open_corners.tcl
 
-set setup_margin_ps 10
-set hold_margin_ps 10
+set setup_margin_ps 5
+set hold_margin_ps 3
 
 # extracted parasitics
 # The kit has one set of extraction rules, which serves both corners.
@@ -12,8 +12,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_before.spef
 read_spef $build/eco_before.spef
 
+# Slew, capacitance and fanout violations, counted in the checker's report.
 proc violations {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  global reports
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+  set handle [open $reports/eco_electrical.txt]
+  set count [regexp -all -line {\(VIOLATED\)$} [read $handle]]
+  close $handle
+  return $count
 }
 
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -35,13 +41,14 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
 # move when the changes are legalized.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 
-remove_fillers
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3-M7 0.25
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
@@ -54,38 +61,42 @@ foreach inst [$block getInsts] {
 }
 detailed_placement -max_displacement $legal_reach
 
-# changed nets
-# Every net on a new, moved or resized cell loses its wires, so that the
-# incremental routers take it up again.
-set changed {}
+# changed cells
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again from fresh guides. The others keep theirs.
 set added 0
 set resized 0
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set touched 1
   if {![dict exists $before $name]} {
     incr added
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
+  } elseif {[lindex [dict get $before $name] 2] ne [$inst getLocation]} {
   } else {
-    $inst setPlacementStatus [lindex [dict get $before $name] 1]
-    continue
+    set touched 0
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+  }
+  if {$touched} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
     }
   }
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts $report "added $added cells, resized $resized, rerouted [dict size $changed] nets"
+puts $report "added $added cells, resized $resized, [dict size $changed_nets] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
 

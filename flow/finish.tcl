@@ -4,8 +4,13 @@ source [file dirname [info script]]/../scripts/open_corners.tcl
 
 # fill
 # Plain fillers only, since decap cells placed after routing can break the
-# spacing to the wires above them.
-filler_placement [list FILLER_ASAP7_75t_$flop_vt FILLERxp5_ASAP7_75t_$flop_vt]
+# spacing to the wires above them. Each threshold voltage fills its own
+# gaps, so every flavour in use needs its fillers.
+set fillers {}
+foreach vt $cell_vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 
 # supplies of every cell added since the grid

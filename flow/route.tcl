@@ -2,8 +2,8 @@ set stage_input cts.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/../scripts/open_corners.tcl
 
-set setup_margin_ps 20
-set hold_margin_ps 15
+set setup_margin_ps 10
+set hold_margin_ps 5
 
 # global route
 # M2 loses capacity to the followpin rails, so it is derated more than the

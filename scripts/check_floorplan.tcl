@@ -141,6 +141,16 @@ check aspect {
   result aspect [expr {$ratio >= 1.2 && $ratio <= 1.4}] $text
 }
 
+# outline fixed at RTL freeze
+check frozen_outline {
+  set die [$floorplan getDieArea]
+  set core [$floorplan getCoreArea]
+  set found [format "die %.3f x %.3f um, core %.3f x %.3f um" \
+    [um $floorplan [$die dx]] [um $floorplan [$die dy]] [um $floorplan [$core dx]] [um $floorplan [$core dy]]]
+  set frozen "die 181.872 x 237.600 um, core 179.712 x 233.280 um"
+  result frozen_outline [expr {$found eq $frozen}] "$found, frozen $frozen"
+}
+
 # macros on the placed design
 check macro_count {
   set found {}

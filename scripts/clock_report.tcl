@@ -52,7 +52,10 @@ foreach corner {slow typical fast} {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set offset 0.0
   foreach pin $port_clocks {
-    set offset [expr {max($offset, abs($middle($pin) - $mean))}]
+    # clock gates on port paths are no registers
+    if {[info exists middle($pin)]} {
+      set offset [expr {max($offset, abs($middle($pin) - $mean))}]
+    }
   }
   puts $report [format "%-10s %9.1f %9.1f %9.1f %9.1f %12.1f" $corner $low $high $mean [expr {$high - $low}] $offset]
 }

@@ -9,18 +9,35 @@ view.load_layer_props(layers)
 view.max_hier()
 view.zoom_fit()
 
-# signal and via layers of the routed design must be present, since a GDS
-# streamed with the wrong LEF paths loses its vias with only a warning
+# The signal vias come from the technology LEF. A GDS streamed with the
+# wrong LEF paths loses them with only a warning, while the grid's own vias,
+# which the DEF defines, stay.
 layout = view.active_cellview().layout()
 top = layout.top_cell()
 missing = []
-for name, number in (("M2", 20), ("V1", 21), ("V2", 25), ("M3", 30), ("V3", 35), ("M4", 40), ("V4", 45), ("M5", 50)):
-    index = layout.find_layer(number, 0)
-    if index is None or top.begin_shapes_rec(index).at_end():
+for name in ("VIA_VIA12", "VIA_VIA23", "VIA_VIA34", "VIA_VIA45"):
+    cell = layout.cell(name)
+    if cell is None or cell.is_empty() or cell.parent_cells() == 0:
         missing.append(name)
 if missing:
-    print(f"no shapes on {', '.join(missing)} in {gds}")
+    print(f"{gds} has no routed vias {', '.join(missing)}")
     sys.exit(1)
+
+# routing layers only, drawn as outlines over the die, so that the macros,
+# the pin channels and the wiring density show at this size
+shown = {20: 0xa0a0a0, 30: 0x4060ff, 40: 0x40c040, 50: 0xff8000, 60: 0xc040c0, 70: 0xffd000, 235: 0xffffff}
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current()
+    number = node.source_layer
+    node.visible = number in shown
+    if number in shown:
+        node.fill_color = shown[number]
+        node.frame_color = shown[number]
+        node.dither_pattern = 1
+    view.set_layer_properties(layer, node)
+    layer.next()
+view.set_config("background-color", "#000000")
 
 box = top.dbbox()
 width = 800

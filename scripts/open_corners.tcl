@@ -29,9 +29,9 @@ proc corner_libs {corner} {
 }
 
 # Propagated arrival of the rising clock at a pin at one corner, in ps,
-# early (min) or late (max), derates included.
+# early (min) or late (max), derates included. Only arrivals are updated.
 proc clock_arrival {pin corner side} {
-  sta::worst_slack_cmd max
+  sta::find_timing_cmd 0
   set vertex [lindex [$pin vertices] 0]
   set found {}
   set paths [$vertex path_iterator rise $side]
@@ -86,11 +86,12 @@ set block [ord::get_db_block]
 # constraints
 # The functional SDC propagates the clock once ::clock_tree_built is set.
 # scan_en is left free so that hold repair also covers the shift paths,
-# which the shift mode checks on the same tree. Its own setup belongs to
-# the 10 ns shift mode, so the flow drops it from the 1.25 ns one.
+# which the shift mode checks on the same tree. Both modes hold scan_en
+# itself constant, so the flow drops its own paths.
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $platform/setRC.tcl
@@ -99,5 +100,5 @@ set_dont_use $dont_use_cells
 
 # Buffers that the tree builder or repair puts on long nets can land on a
 # macro, 84 um tall for a ring bank, so legalization may move a cell up to
-# 200 rows.
-set legal_reach {2000 200}
+# 100 um across and 60 um up or down.
+set legal_reach {100 60}

@@ -2,13 +2,20 @@ FLOORPLAN_ODB ?= $(BUILD)/floorplan.odb
 PLACED_ODB ?= $(BUILD)/place.odb
 FAULTS := $(BUILD)/faults
 
-.PHONY: check-floorplan scan-shift-sim four-state-sim four-state-netlist faults
-.PHONY: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset
+.PHONY: check-floorplan check-final scan-shift-sim four-state-sim four-state-netlist faults
+.PHONY: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead
 
 # own checks of the placed design, the scan chains and the reset
 check-floorplan:
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) FLOW_SETTINGS=flow/settings.tcl \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# own checks of the routed design: Vt mix, hold buffers, SRAM clock lead, clock slew
+FINAL_STAGE ?= final.odb
+FINAL_SPEF ?= $(BUILD)/final.spef
+
+check-final:
+	$(FLOW_ENV) STAGE_ODB=$(FINAL_STAGE) STAGE_SPEF=$(FINAL_SPEF) openroad -exit -no_init scripts/check_final.tcl
 
 scan-shift-sim:
 	tclsh scripts/scan_shift_sim.tcl $(PLACED_ODB) $(BUILD)/scan_shift_sim
@@ -20,7 +27,7 @@ four-state-netlist:
 	tclsh scripts/four_state_sim.tcl -netlist $(BUILD)/synth.v $(BUILD)/four_state_netlist
 
 # Each fault target passes when the check passes the item on the clean input and fails it on the damaged copy.
-faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset
+faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead
 
 fault-macro-off-edge:
 	mkdir -p $(FAULTS)
@@ -58,3 +65,11 @@ fault-valid-reset:
 	grep -q '^PASS reset_ports' $(FAULTS)/four_state_clean.log
 	! tclsh scripts/four_state_sim.tcl -sources $(FAULTS)/valid_reset $(FAULTS)/four_state_bad > $(FAULTS)/four_state_bad.log
 	grep '^FAIL reset_ports: .*m_axis_tvalid x' $(FAULTS)/four_state_bad.log
+
+fault-sram-lead:
+	mkdir -p $(FAULTS)
+	$(FLOW_ENV) STAGE_ODB=$(FINAL_STAGE) STAGE_SPEF= openroad -exit -no_init scripts/check_final.tcl > $(FAULTS)/sram_lead_clean.log || true
+	grep -q '^PASS sram_lead' $(FAULTS)/sram_lead_clean.log
+	ODB_IN=$(BUILD)/$(FINAL_STAGE) ODB_OUT=$(FAULTS)/sram_on_leaf.odb openroad -exit -no_init tests/faults/sram_on_leaf.tcl
+	! $(FLOW_ENV) STAGE_ODB=faults/sram_on_leaf.odb STAGE_SPEF= openroad -exit -no_init scripts/check_final.tcl > $(FAULTS)/sram_on_leaf.log
+	grep '^FAIL sram_lead: .*short: ' $(FAULTS)/sram_on_leaf.log
