@@ -51,7 +51,8 @@ ci-layout: flow-place
 # project's own checks of what the command does not measure
 signoff: flow backend
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS)
-	$(MAKE) check-floorplan scan-shift-sim four-state-sim four-state-netlist
+	$(MAKE) check-floorplan check-final scan-shift-sim PLACED_ODB=$(BUILD)/final.odb
+	$(MAKE) four-state-sim four-state-netlist
 
 -include flow/flow.mk
 -include flow/backend.mk

@@ -98,3 +98,10 @@ Second review
      - medium
      - Errors belong to a group and are reported in the header of that group's last beat. An error between groups belongs to the next group.
      - ``malformed``, and the random gaps and ready of every run, checked beat for beat against the model
+
+Noted without a failing case
+----------------------------
+
+The second review judged the SRAM input hold, met by clock skew, marginal at the fast corner with a 40 ps early branch, so the plan sizes the SRAM branch at FF with a lead of at least 60 ps. The project's final check measures the lead of every macro over the registers that drive it (``sram_lead``), and a database in which one macro is clocked from a register leaf must fail it.
+
+The cases that the reviewers listed as next are covered as follows. Ring slot numbering across a group boundary at a height that is not a multiple of 16 runs in ``bands`` (a 17-high group). A stall against the SRAM side register runs in ``stalls``. The insertion delay to the east output registers against the output budget is judged by the sign-off timing checks, whose port budgets count from the mean clock arrival at the registers.

@@ -36,3 +36,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - \-
      - 9,762 placed
      - this table; grid figures in the plan
+   * - r03
+     - 6bcab4f
+     - clock tree and its repair, placement parasitics; SRAM branch from the pin
+     - +19.7
+     - 0
+     - +2.2 (FF)
+     - \-
+     - \-
+     - 10,492 (3,065 hold buffers, 2.98%)
+     - record r03
