@@ -56,3 +56,12 @@ $(FLOW_STAMPS)/final_clock: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef scr
 
 $(BACKEND_REPORTS)/final_clock.txt: $(FLOW_STAMPS)/final_clock
 	$(call flow_run,final_clock,STAGE_ODB=final.odb STAGE_SPEF=$(FLOW_BUILD)/final.spef $(OPENROAD) scripts/clock_report.tcl)
+
+# hand-off views: abstract, Liberty at SS and FF, each corner in a session
+# of its own, the scan netlist, the parasitics and the constraints
+.PHONY: views
+views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/views.tcl
+	@mkdir -p $(FLOW_BUILD)/views
+	$(call flow_run,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call flow_run,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.gds $(SDC_FUNC) flow/constraints/shift.sdc $(FLOW_BUILD)/views/
