@@ -1,5 +1,6 @@
-# Clock tree, routing, ECO and finishing, after flow.mk's placement. The
-# stamp and run macros are flow.mk's.
+# Clock tree, routing and finishing, after flow.mk's placement. The stamp
+# and run macros are flow.mk's. The ECO stage reroutes every net, so it
+# stands apart (make flow-eco) and the finish reads the routed database.
 
 BACKEND_COMMON := scripts/open_corners.tcl flow/settings.tcl $(SDC_FUNC)
 BACKEND_REPORTS := $(FLOW_BUILD)/reports
@@ -44,7 +45,7 @@ $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) FORCE
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_run,eco,$(OPENROAD) flow/eco.tcl)
 
-$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/eco.odb flow/finish.tcl scripts/layout_picture.py $(BACKEND_COMMON) FORCE
+$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/route.odb flow/finish.tcl scripts/layout_picture.py $(BACKEND_COMMON) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef \

@@ -47,9 +47,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3-M7 0.25
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold $hold_margin_ps 2
@@ -62,41 +59,34 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement $legal_reach
 
 # changed cells
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again from fresh guides. The others keep theirs.
 set added 0
 set resized 0
-set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set touched 1
   if {![dict exists $before $name]} {
     incr added
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
-  } elseif {[lindex [dict get $before $name] 2] ne [$inst getLocation]} {
-  } else {
-    set touched 0
   }
   if {[dict exists $before $name]} {
     $inst setPlacementStatus [lindex [dict get $before $name] 1]
   }
-  if {$touched} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed_nets [$net getName] $net
-      }
-    }
-  }
 }
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
+puts $report "added $added cells, resized $resized"
+
+# reroute
+# A fresh session holds no global routes. An incremental route of only the
+# touched nets left the others without guides, and the router then reported
+# 686,075 markers at 30% of its first pass (run r04). Every signal wire is
+# taken off instead and the design is routed again from fresh guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts $report "added $added cells, resized $resized, [dict size $changed_nets] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3-M7 0.25
+global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
 

@@ -1,4 +1,4 @@
-set stage_input eco.odb
+set stage_input route.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/../scripts/open_corners.tcl
 
