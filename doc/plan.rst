@@ -115,12 +115,14 @@ There is one clock, ``clk``, 1.25 ns in the ``func`` mode and 10 ns in the ``shi
 
 Every group of registers is clocked through a ``clock_gate`` (an ICG cell whose test enable is ``scan_en``), and every SRAM enable is low while ``scan_en`` is high. After the floorplan a script replaces every flip-flop with SDFHx1, and after global placement it stitches eight chains by location. SDFHx1 has only an inverted output, so the shifted data inverts at every stage of a chain.
 
-The SRAM clock pins hang on an early branch of the tree, at least 60 ps ahead of the registers that drive them at the fast corner, so that their 50 ps input hold is met by skew rather than by buffers. The branch is sized at the fast corner because skew made of buffer delay shrinks there.
+The clock enters at the south pin and feeds one tree with two branches. The register branch is built by OpenROAD's tree builder over every flip-flop and clock gate. Behind each clock gate the builder balances coarsely, so a gated subtree whose registers arrive more than 10 ps before the mean at FF gets buffers in series behind its gate, and registers far from their leaf buffer get a leaf of their own.
+
+The SRAM clock pins are taken off before the tree is built and hang on the second branch, which starts at the pin so that its long wires load no register trunk. Macros whose clock pins face one channel share a group buffer (BUFx16f), and each group's wire runs north from the pin, across the logic band and into its channel with a repeater every 70 um. The ring banks' clock pins lie at the north ends of their channels, about 315 um of wire from the pin, so even this branch is slower at FF than the register branch would be. Delay stages (BUFx12) are therefore put in front of the register branch at the pin until every group leads the registers that drive it by 75 ps at FF, and each group that then leads by more than 110 ps gets delay stages (BUFx2) of its own. The lower bound of 60 ps meets the macros' 50 ps input hold and the 10 ps hold uncertainty by skew, and the upper bound keeps the read data, 218 ps after the macro clock, clear of the hold time of the registers that capture it. Both are judged at FF, where buffer delay shrinks most. At SS the lead is about three times larger, which the setup repair of the register-to-macro paths has to absorb.
 
 Floorplan
 ---------
 
-The outline follows from the first synthesis. The nine macros take 14,683 um2 (four ``fakeram7_256x256`` of 33.25 x 84.0 um and five ``fakeram_256x64`` of 16.72 x 42.0 um), and the synthesized cells 8,748 um2, so a core of 41,923 um2 gives the starting utilization of 56%. At the ratio of 1.3 the core is 179.7 x 233.3 um and the die 181.9 x 237.6 um (about 43,210 um2), with core margins of 1.08 um at the sides and 2.16 um at the top and bottom. The floorplan script computes these figures from the netlist and prints them, so the outline is a result of the design rather than a typed value.
+The outline follows from the first synthesis. The nine macros take 14,683 um2 (four ``fakeram7_256x256`` of 33.25 x 84.0 um and five ``fakeram_256x64`` of 16.72 x 42.0 um), and the synthesized cells 8,748 um2, so a core of 41,923 um2 gives the starting utilization of 56%. At the ratio of 1.3 the core is 179.7 x 233.3 um and the die 181.9 x 237.6 um (about 43,210 um2), with core margins of 1.08 um at the sides and 2.16 um at the top and bottom. The floorplan script computes these figures from the netlist and prints them. The outline is fixed at RTL freeze, with a die of 181.872 x 237.600 um (43,213 um2) and a core of 179.712 x 233.280 um, and the project's floorplan check fails if the floorplan leaves these figures.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +190,8 @@ Size
 ----
 
 The first synthesis gave 64,471 cells and 10,675 flip-flops against the plan's 50,000 and 6,500. The difference is in the registers: the side registers of the nine SRAM read ports, the transform's 8x8 intermediate, and the two-stage multipliers of dequantization and smoothing. ``MAC_LANES`` stays at 4, since the lane count is set by the 12-cycle worst case, and the planned size is corrected to the synthesized one. The table per unit is in the run record of the first synthesis.
+
+RTL freeze
+----------
+
+The RTL is frozen with the outline above, at the state of the RTL files in commit af9c302, after the first clock-tree, routing and sign-off runs called for no change to them. A later RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in runs/ with that reason.

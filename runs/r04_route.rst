@@ -1,7 +1,7 @@
 r04: global and detailed routing, ECO and finishing
 ===================================================
 
-The route, ECO and finish stages on the clock-tree database of r03 (commit 6bcab4f), at 8 threads.
+The route, ECO and finish stages on the clock-tree database of r03, at 8 threads. Route ran on the files of commit 6bcab4f, finish on those of commit 026e9ef, whose flow changes are the finish stage's input and the renaming of the SRAM clock nets.
 
 Global route
 ------------
@@ -33,6 +33,55 @@ The router's violation count by iteration was 15,979, 1,561, 840, 31, 6, 6 and 0
 ECO
 ---
 
-The ECO stage read fresh extracted parasitics of the routed design. It found no setup violation, one slew violation (2 buffers) and 73 hold endpoints (60 hold buffers), and routed the touched nets again with the other wires kept.
+The ECO stage read fresh extracted parasitics of the routed design. It found no setup violation, one slew violation (2 buffers) and 73 hold endpoints (60 hold buffers), and then began to route the touched nets again with the other wires kept.
 
 The clock-tree stage gives the SRAM root and group nets the names of their buffers (``sram_clock_root6926`` is both), and the SPEF reader then takes nodes of those six nets for pins of the instance (STA-1652, "pin sram_clock_root6926:105 not found"). Their parasitics were therefore incomplete in the ECO's timing. The finish stage renames the nets before it writes the database, the netlist and the SPEF.
+
+The ECO's incremental reroute then went wrong: the router reported 686,075 markers at 30% of its first pass, because the nets that kept their wires had no guides in the fresh session. The run was stopped there, the ECO stage went back to a full reroute and out of the chain, and the finish stage reads the routed database.
+
+Finish and sign-off
+-------------------
+
+The finish stage renamed the six SRAM clock nets, placed the fillers, wrote the final database, DEF, netlist and GDS, and extracted the SPEF. Its own report (``reports/final_slack.txt``) read setup +32.7 ps at SS and hold -4.4 ps at FF, with one slew violation (``u_ring.g_lane[3].position[26]_reg/SI``, 324.8 ps against 320 ps).
+
+The whole sign-off run (``signoff run signoff/dclf.toml -j 12 --record``, 26 minutes) gave:
+
+::
+
+   FAIL  structure    4 of 6 items passed, 53 s
+   FAIL  electrical   11 of 13 items passed, 605 s
+           fail slew/func/SS: 1 pins over; worst u_ring.g_lane[3].position[26]_reg/SI 0.3248 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed, 611 s
+           fail hold/func/FF: -0.000286 ns (at least 0), u_ring.g_bank[2].u_bank.side_data[99]_reg/QN to u_scheduler.entry_value[101]_reg/SI; 1 of 22841 endpoints miss, by 0.000286 ns in all
+   PASS  ir           2 of 2 items passed, 1341 s
+   PASS  routing      6 of 6 items passed, 1511 s
+   PASS  drc          3 of 3 items passed, 1565 s
+   SIGNOFF FAIL dclf (not signed off): 25 passed; failed: structure, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``structure`` misses were the output header's constant bits and the reserved input bits, which the interface defines. They were listed under ``[[allow]]`` with that reason, and ``--only structure`` then passed on the same netlist. The hold and slew misses stand in ``signoff/pending`` for the ECO stage. Sign-off's own timing read hold at FF 4 ps better than the finish stage's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off run)
+     - Value
+   * - setup slack at SS, ``func`` / ``shift``
+     - +32.7 ps / +5.55 ns
+   * - hold slack at FF, SS, TT
+     - -0.3, +5.2, +5.0 ps
+   * - clock latency at SS, skew, port skew
+     - 443.8 ps, 111.7 ps, 46.5 ps
+   * - worst clock slew
+     - 34.5 ps
+   * - power on the workload, macros
+     - 58.8 mW, 50.6 mW
+   * - static IR drop
+     - 2.5 mV (0.36%)
+   * - wire length, vias
+     - 402,619 um, 674,341
+   * - placed cells, cell area, utilization
+     - 69,733, 10,381 um2, 60.1%
+
+The project's final check on the same database and SPEF passed the SLVT share (0%), the hold-buffer area (3,421 buffers, 3.36%) and the SRAM lead (73.1 ps least, ``u_smoothing.u_rows.g_macro[0]``), and failed the clock-pin slew at TT on one clock gate (78.3 ps at ``u_ring.g_lane[0].u_lane_gate.u_icg/CLK``). The floorplan check on the final database passed all 11 items, and the scan shift simulation of the final netlist passed all eight chains.
+
+Report excerpts in ``runs/reports/`` are copied from this run's build folder: the worst setup path at SS and hold path at FF of the finish stage's report (``r04_setup_path.txt``, ``r04_hold_path.txt``), the final global-route congestion (``r04_congestion.txt``), the clock report on the final database (``r04_clock.txt``) and the project's final check (``r04_check_final.txt``), with the SRAM branch table of r03 (``r03_cts_sram.txt``).

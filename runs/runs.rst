@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure.
+Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures of the whole sign-off run of r04, against which the check ``record`` compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - \-
      - 10,492 (3,065 hold buffers, 2.98%)
      - record r03
+   * - r04
+     - 026e9ef
+     - routed, finished, whole sign-off run (SIGNOFF FAIL: structure, slack, electrical); figures from the sign-off run
+     - +32.7
+     - 0
+     - -0.3 (FF)
+     - 0
+     - 0
+     - 10,381 (3,421 hold buffers, 3.36%)
+     - record r04

@@ -29,3 +29,13 @@ reason = "scan flip-flops replace the plain ones after the floorplan and are sti
 
 [power]
 workload = "test=workload,seed=1"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[127]", "m_axis_tdata[126]", "m_axis_tdata[97]", "m_axis_tdata[96]", "m_axis_tdata[95]", "m_axis_tdata[94]", "m_axis_tdata[93]", "m_axis_tdata[92]", "m_axis_tdata[91]", "m_axis_tdata[90]", "m_axis_tdata[89]", "m_axis_tdata[88]", "m_axis_tdata[87]", "m_axis_tdata[86]", "m_axis_tdata[85]", "m_axis_tdata[84]", "m_axis_tdata[83]", "m_axis_tdata[82]", "m_axis_tdata[81]", "m_axis_tdata[80]"]
+reason = "the output header's zero field (95:80), the upper type bits of types 1 and 2 (127:126), and the low bits of ky0, which is 0 or 4 (97:96)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[123]", "s_axis_tdata[122]", "s_axis_tdata[121]", "s_axis_tdata[120]", "s_axis_tdata[119]", "s_axis_tdata[118]", "s_axis_tdata[117]", "s_axis_tdata[116]", "s_axis_tdata[115]"]
+reason = "bits 123:115 are reserved in every input beat type and are ignored"

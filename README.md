@@ -2,31 +2,36 @@
 
 `dclf` is the JPEG XL DC reconstruction and low-frequency coefficient (LLF) stage of one decode pipe. It takes quantized DC residuals on a 128-bit AXI4-Stream, rebuilds the quantized DC of the X, Y and B channels, dequantizes it, applies chroma-from-luma and adaptive DC smoothing, transforms the DC samples of every large varblock into its low-frequency coefficients, and sends the results on a second 128-bit AXI4-Stream. It is a flat ASAP7 macro with nine SRAM macros, full scan and clock gating, aimed at 800 MHz at SS (0.63 V, 100 C).
 
-![placed layout](runs/images/dclf_placed.png)
+![routed layout](runs/images/dclf_routed.png)
 
-The picture is the placed design of run r01 (ring banks along the north edge, row stores on the south edge, logic in the band between). The design is **not signed off**: the clock-tree stage does not yet legalize, so no routed database, GDS or whole sign-off run exists.
+The picture is the routed design of run r04 (ring banks along the north edge, row stores on the south edge, logic in the band between, M2 to M7 wiring over the grid). The design is **not signed off**: the whole sign-off run of r04 ends SIGNOFF FAIL with 25 checks passed and three failed (structure, slack, electrical), with the misses listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures from run r01 (commit 5c8164a) and from `make ci-function` on commit 5c8164a, unless the row says otherwise.
+Figures from the whole sign-off run of run r04 (`signoff run signoff/dclf.toml`, files of commit 026e9ef), from the flow's own reports of that run, and from the project's own checks on its final database, unless the row says otherwise.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| throughput, 8x8 varblocks | 1 cycle per position | 1.0000 (bench run `thru8`, W = 256 and W = 8) | met |
-| throughput, 64x64 varblocks | 12 cycles per position | 12.0000 (bench run `thru64`) | met |
-| bench on RTL | every run passes | 10 of 10 runs pass | met |
+| throughput, 8x8 varblocks | 1 cycle per position | 1.0 (bench run `thru8`, W = 256 and W = 8) | met |
+| throughput, 64x64 varblocks | 12 cycles per position | 12.0 (bench run `thru64`) | met |
+| bench on RTL and on both netlists | every run passes | `bench` 13 of 13, `gatesim` 20 of 20 | met |
 | coverage | 90% lines and branches | 100% lines, 98.8% branches | met |
-| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | met |
-| cell count | planned about 50,000, at most 1.5 x 67,000 | 64,471 after synthesis | within the limit, plan corrected |
-| outline | about 1.3:1, 56% starting utilization | core 179.7 x 233.3 um (1.298), 55.9% | met, not yet frozen |
-| placed setup WNS at SS, func | within 5% of the period (-62 ps) before the clock tree | -24.3 ps, TNS -2,642 ps | met for placement |
-| setup and hold at SS and FF, both modes, extracted | no negative slack | not run: no routed database | open |
-| clock uncertainty, derates, port budgets | 35/10 ps, 5% OCV, 550/600 ps | SDC passes sign-off's `sdc`, `constrained`, `exceptions` (early run on the placed database) | met in the SDC |
-| SLVT share | at most 32% | 0% at placement (synthesis maps RVT and LVT) | met so far |
-| hold buffers | under 8% of cell area | not run: no clock tree | open |
-| static IR drop | 3% per rail | not run: no routed database | open |
-| DRC, LVS, antennas | clean | not run | open |
-| scan | eight chains, full scan | 8 chains of 1,334 or 1,335 flops, 10,675 flops | stitched; shift simulation not yet run on the real netlist |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% | met |
+| equivalence, netlist against RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | met |
+| cell count | at most 1.5 x 67,000 | 64,462 after synthesis | met |
+| outline | about 1.3:1, 56% starting utilization, fixed at freeze | die 181.872 x 237.600 um (43,213 um2), core 179.712 x 233.280 um (1.298), 55.9% | met, frozen |
+| setup at SS, both modes, extracted | no negative slack | +32.7 ps at SS in `func`, +5.5 ns in `shift` | met |
+| hold at FF, both modes, extracted | no negative slack | -0.3 ps on one scan-in endpoint (`u_scheduler.entry_value[101]_reg/SI`) of 22,841 | missed, pending |
+| slew, capacitance, fanout | Liberty limits | one SI pin at 324.8 ps against 320 ps at SS | missed, pending |
+| clock-pin slew at TT | 60 ps | 78.3 ps at one clock gate (`u_ring.g_lane[0].u_lane_gate.u_icg/CLK`), registers 33.5 ps, macros 38.3 ps | missed, pending |
+| SRAM clock lead at FF | at least 60 ps | 73.1 ps least (`u_smoothing.u_rows.g_macro[0]`) | met |
+| register clock arrival at FF (SS) | reported | 228.7 to 289.9 ps, mean 261.6 (379.3 to 491.0, mean 443.8) | reported |
+| SLVT share | at most 32% | 0% (no SLVT cell) | met |
+| hold buffers | under 8% of cell area | 3,421 buffers, 349.1 um2, 3.36% | met |
+| static IR drop | 3% per rail | 2.5 mV (0.36%) at 58.8 mW of workload power | met |
+| routing, DRC, LVS | clean | no global-route overflow, 0 router markers, `routing`, `drc` (92 of 456 windows drawn) and `lvs` pass | met |
+| scan | eight chains, full scan | 8 chains of 1,334 or 1,335 flops, all 10,675; shift simulation passes on the final netlist | met |
+| reset | no unknown control output | four-state runs pass on RTL and on the synthesized netlist | met |
 
 ## Layout of the repository
 
@@ -39,8 +44,8 @@ Figures from run r01 (commit 5c8164a) and from `make ci-function` on commit 5c81
 | `tests/cases/` | input and expected output beats written by `model/gen_cases.py` |
 | `tests/faults/` | bad inputs that each of the project's own checks must fail on |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the settings, the constraints by mode, and the make rules |
-| `scripts/` | scan swap and stitching, the floorplan check, the scan shift and four-state simulations |
-| `signoff/` | the sign-off configuration, which includes the locked limits |
+| `scripts/` | scan swap and stitching, the floorplan check, the final check (Vt mix, hold buffers, SRAM clock lead, clock slew), the clock report, the scan shift and four-state simulations |
+| `signoff/` | the sign-off configuration, which includes the locked limits, and the list of open misses (`pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -53,11 +58,14 @@ The test command is:
 
 It takes about 24 minutes on 12 threads. It runs the model's self-check, regenerates the test cases and the cosine ROM and compares them, runs `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, runs the flow through scan stitching and detailed placement, runs `signoff run --early` on the placed database, and runs the project's own checks: the floorplan and scan check, the four-state reset simulation, and three of the bad inputs that these checks must fail on.
 
-Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, ECO and finishing, which stops at the clock tree today), `make scan-shift-sim` (a shift through all eight chains of the stitched netlist, about ten minutes in Icarus), `make faults` (every bad input).
+Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing and finishing to the final database, DEF, netlist, SPEF and GDS, about 2 h 45 min on 8 threads, most of it in detailed routing), `make signoff` (every stage from a clean checkout, the whole sign-off run, about 26 minutes on 12 threads, and the project's own checks on the final database), `make flow-eco` (the ECO stage, a repair on extracted parasitics with a full reroute, not in the chain), `make views` (the hand-off views), `make scan-shift-sim` (a shift through all eight chains of the stitched netlist, about ten minutes in Icarus), `make faults` (every bad input), `make check-final` (the project's own checks of the final database).
 
 ## Open items
 
-- The clock-tree stage stops in legalization (DPL-0036 on two root buffers of gated clocks in the ring), so routing, the final database, GDS and the whole sign-off run have not been done.
-- The RTL is not frozen, and the outline is computed by the floorplan script from the netlist.
+- The whole sign-off run of r04 ends SIGNOFF FAIL. Hold misses by 0.3 ps on one scan link and one scan input is 4.8 ps over its slew limit, in both modes, and the project's final check finds one clock-gate clock pin at 78.3 ps at TT. These stand in `signoff/pending`. The ECO stage that would repair them reroutes every net, about 1 h 45 min, and has not been run.
+- The `structure` check failed in that run on the output header's constant bits and the reserved input bits. They are now listed under `[[allow]]` in `signoff/dclf.toml`, with the format's reason, and a run of `--only structure` on the same final netlist then passed (20 constant outputs and 9 unread inputs listed).
+- The clock-tree stage names the SRAM root and group nets like their buffers, which SPEF readers misread. The finish stage renames them before it writes the final database and SPEF. Any stage between the tree and the finish (route, ECO) times those six nets with incomplete parasitics.
+- `make signoff` has been run in its parts (flow, backend, the whole sign-off run, the own checks) on one build, not yet in one go from a clean checkout.
+- The RTL is frozen with the outline (die 181.872 x 237.600 um, 43,213 um2; core 179.712 x 233.280 um). The floorplan script still computes the outline from the netlist, and the floorplan check fails if it leaves the frozen figures.
+- The hand-off views (abstract LEF, Liberty at SS and FF, netlist, SPEF, constraints) have a make target, `make views`, which has not yet been run.
 - An earlier draw of mutants left one survivor that no test can reach: the reset term of a clock-gate enable of the transform's intermediate registers, which are written before they are read. Another survivor, a stuck bank bit on the group-end path of the scheduler, was answered by a better test (groups whose last word is covered while the transform is idle, in both banks, in the bands run).
-- The scan shift simulation has run only on stand-in netlists, not on the real stitched netlist.
