@@ -67,5 +67,5 @@ Other targets: `make flow` (through placement and the picture), `make backend` (
 - The clock-tree stage names the SRAM root and group nets like their buffers, which SPEF readers misread. The finish stage renames them before it writes the final database and SPEF. Any stage between the tree and the finish (route, ECO) times those six nets with incomplete parasitics.
 - `make signoff` has been run in its parts (flow, backend, the whole sign-off run, the own checks) on one build, not yet in one go from a clean checkout.
 - The RTL is frozen with the outline (die 181.872 x 237.600 um, 43,213 um2; core 179.712 x 233.280 um). The floorplan script still computes the outline from the netlist, and the floorplan check fails if it leaves the frozen figures.
-- The hand-off views (abstract LEF, Liberty at SS and FF, netlist, SPEF, constraints) have a make target, `make views`, which has not yet been run.
+- The hand-off views are built by `make views` into `build/dclf/views/`: abstract LEF (181.872 x 237.6 um), Liberty timing models at SS and FF (each corner in a session of its own, written without the ports' driving cell), the scan netlist, SPEF, GDS and both SDC files. It ran once on the final database of r04. The models have not been compared with flat timing, and the SDC files read the sign-off command's helper for the mean clock arrival.
 - An earlier draw of mutants left one survivor that no test can reach: the reset term of a clock-gate enable of the transform's intermediate registers, which are written before they are read. Another survivor, a stuck bank bit on the group-end path of the scheduler, was answered by a better test (groups whose last word is covered while the transform is idle, in both banks, in the bands run).
