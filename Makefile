@@ -49,10 +49,14 @@ ci-layout: flow-place
 
 # every stage from a clean checkout to GDS, the whole sign-off run, and the
 # project's own checks of what the command does not measure
+# The own checks run even when the sign-off run fails, and the target fails
+# if either does.
 signoff: flow backend
-	signoff run $(CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS)
-	$(MAKE) check-floorplan check-final scan-shift-sim PLACED_ODB=$(BUILD)/final.odb
-	$(MAKE) four-state-sim four-state-netlist
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) || status=1; \
+	$(MAKE) -k check-floorplan check-final scan-shift-sim PLACED_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) -k four-state-sim four-state-netlist || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 -include flow/backend.mk

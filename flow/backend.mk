@@ -1,16 +1,16 @@
-# Clock tree, routing and finishing, after flow.mk's placement. The stamp
-# and run macros are flow.mk's. The ECO stage reroutes every net, so it
-# stands apart (make flow-eco) and the finish reads the routed database.
+# Clock tree, routing, the ECO round and finishing, after flow.mk's
+# placement. The stamp and run macros are flow.mk's.
 
 BACKEND_COMMON := scripts/open_corners.tcl flow/settings.tcl $(SDC_FUNC)
 BACKEND_REPORTS := $(FLOW_BUILD)/reports
 
-.PHONY: flow-clock-tree flow-cts flow-route flow-eco flow-finish backend
+.PHONY: flow-clock-tree flow-cts flow-route flow-eco flow-eco-hold flow-finish backend
 
 flow-clock-tree: $(FLOW_BUILD)/clock_tree.odb
 flow-cts: $(BACKEND_REPORTS)/cts_clock.txt
 flow-route: $(FLOW_BUILD)/route.odb
 flow-eco: $(FLOW_BUILD)/eco.odb
+flow-eco-hold: $(FLOW_BUILD)/eco_hold.odb
 flow-finish: $(FLOW_BUILD)/final.gds $(BACKEND_REPORTS)/final_clock.txt
 backend: flow-cts flow-finish
 
@@ -45,7 +45,13 @@ $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) FORCE
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_run,eco,$(OPENROAD) flow/eco.tcl)
 
-$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/route.odb flow/finish.tcl scripts/layout_picture.py $(BACKEND_COMMON) FORCE
+$(FLOW_STAMPS)/eco_hold: $(FLOW_BUILD)/eco.odb flow/eco_hold.tcl $(BACKEND_COMMON) FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/eco_hold.odb: $(FLOW_STAMPS)/eco_hold
+	$(call flow_run,eco_hold,$(OPENROAD) flow/eco_hold.tcl)
+
+$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/eco_hold.odb flow/finish.tcl scripts/layout_picture.py $(BACKEND_COMMON) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef \

@@ -1,12 +1,28 @@
 set stage_input route.odb
+set stage_corners {slow typical fast}
 set ::clock_tree_built 1
 source [file dirname [info script]]/../scripts/open_corners.tcl
 
 set setup_margin_ps 5
-set hold_margin_ps 3
+set hold_margin_ps 5
+set gate_slew_ps 50.0
+
+# net names
+# The clock-tree stage names the SRAM root and group nets like their
+# buffers, and a SPEF reader then takes a node of such a net for a pin of
+# the instance. Those nets are renamed before the first extraction.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from their drivers"
 
 # extracted parasitics
-# The kit has one set of extraction rules, which serves both corners.
+# The kit has one set of extraction rules, which serves every corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_before.spef
@@ -22,13 +38,29 @@ proc violations {} {
   return $count
 }
 
-set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
-set electrical_before [violations]
-set report [open $reports/eco.txt w]
-puts $report [format "before  setup %8.1f ps  hold %8.1f ps  electrical %d" $setup_before $hold_before $electrical_before]
+# Clock pins of the clock gates, with their slew at the typical corner.
+proc gate_slews {} {
+  set typical [list [sta::find_scene typical]]
+  set slews {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins [get_full_name $gate]/CLK]
+    set vertex [lindex [$pin vertices] 0]
+    lappend slews [list $pin [expr {max([$vertex slew_scenes_string rise $typical max 0 3], [$vertex slew_scenes_string fall $typical max 0 3])}]]
+  }
+  return [lsort -real -decreasing -index 1 $slews]
+}
 
-if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
+proc figures {} {
+  set gate [lindex [gate_slews] 0]
+  return [format "setup %8.1f ps  hold %8.1f ps  electrical %d  gate clock slew %.1f ps at %s" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [violations] \
+    [lindex $gate 1] [get_full_name [lindex $gate 0]]]
+}
+
+set report [open $reports/eco.txt w]
+puts $report "before  [figures]"
+set worst_gate [lindex [gate_slews] 0 1]
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [violations] == 0 && $worst_gate <= $gate_slew_ps} {
   puts $report "nothing to repair"
   close $report
   puts [exec cat $reports/eco.txt]
@@ -36,17 +68,45 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
   exit
 }
 
-# repair on extracted parasitics
-# Cells that are there now are locked, so that only new and resized cells
-# move when the changes are legalized.
+# Every cell that is there now is locked, so that only new and resized
+# cells move when the changes are legalized.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+global_route -start_incremental
 
+# clock-gate feeds
+# A leaf net can reach a clock gate across 90 um of wire, whose resistance
+# alone takes the gate's clock pin over 60 ps at TT. Such a pin gets a clock
+# buffer halfway along, on a net of its own. The gated registers then see a
+# few picoseconds more insertion, which the repairs below take into account.
+set fed 0
+foreach entry [gate_slews] {
+  lassign $entry pin slew
+  if {$slew <= $gate_slew_ps} {
+    break
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set gate_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set driver_box [$driver_inst getBBox]
+  set gate_box [$gate_inst getBBox]
+  set unit [$block getDbUnitsPerMicron]
+  set x [expr {([$driver_box xMin] + [$driver_box xMax] + [$gate_box xMin] + [$gate_box xMax]) / 4.0 / $unit}]
+  set y [expr {([$driver_box yMin] + [$driver_box yMax] + [$gate_box yMin] + [$gate_box yMax]) / 4.0 / $unit}]
+  set made [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $pin -location [list $x $y] \
+    -buffer_name clock_gate_feed -net_name clock_gate_feed_wire]
+  [[[sta::sta_to_db_inst $made] findITerm Y] getNet] setSigType CLOCK
+  puts $report [format "feed    %s, %.1f ps at TT, buffer %s at (%.1f, %.1f)" [get_full_name $pin] $slew [get_full_name $made] $x $y]
+  incr fed
+}
+
+# repair on extracted parasitics
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold $hold_margin_ps 2
@@ -58,7 +118,6 @@ foreach inst [$block getInsts] {
 }
 detailed_placement -max_displacement $legal_reach
 
-# changed cells
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -72,13 +131,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $before $name] 1]
   }
 }
-puts $report "added $added cells, resized $resized"
+puts $report "changed $fed clock-gate feeds, added $added cells, resized $resized"
+check_placement -verbose
 
 # reroute
-# A fresh session holds no global routes. An incremental route of only the
-# touched nets left the others without guides, and the router then reported
-# 686,075 markers at 30% of its first pass (run r04). Every signal wire is
-# taken off instead and the design is routed again from fresh guides.
+# Every signal wire is taken off and the design is routed again from the
+# route stage's guides, with fresh guides only for the nets that changed.
+# Untouched nets that keep their wires have no guides in a new session, and
+# the router then reported 686,075 markers at 30% of its first pass (run r04).
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -86,8 +146,8 @@ foreach net [$block getNets] {
 }
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3-M7 0.25
-global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
 
 set markers 0
@@ -106,7 +166,9 @@ write_db $build/eco.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_after.spef
 read_spef $build/eco_after.spef
-puts $report [format "after   setup %8.1f ps  hold %8.1f ps  electrical %d  router markers %d" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [violations] $markers]
+puts $report "after   [figures]  router markers $markers"
 close $report
 puts [exec cat $reports/eco.txt]
+if {$markers > 0} {
+  error "$markers router markers after the ECO route"
+}

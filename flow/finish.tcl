@@ -1,20 +1,6 @@
-set stage_input route.odb
+set stage_input eco_hold.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/../scripts/open_corners.tcl
-
-# net names
-# The clock-tree stage names the SRAM root and group nets like their
-# buffers, and a SPEF reader then takes a node of such a net for a pin of
-# the instance. Those nets are renamed before anything is written.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "$renamed nets renamed apart from their drivers"
 
 # fill
 # Plain fillers only, since decap cells placed after routing can break the

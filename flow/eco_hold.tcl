@@ -1,0 +1,126 @@
+set stage_input eco.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/../scripts/open_corners.tcl
+
+set hold_margin_ps 3
+set setup_margin_ps 5
+set round_limit 20
+
+# extracted parasitics
+# The first round's repair saw its new clock-gate feeds without wires, so a
+# few hold misses can remain. They are met here by threshold-voltage swaps
+# on the clock paths, which keep every wire, since RVT and LVT cells of the
+# kit share their footprint and pins.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_hold.spef
+read_spef $build/eco_hold.spef
+
+proc slack_ps {side} {
+  return [expr {[sta::worst_slack_cmd $side] * 1e12}]
+}
+
+# The same cell in the other threshold voltage, or nothing.
+proc twin {master vt} {
+  set name [regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_$vt]
+  if {$name eq $master} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */$name] 0]
+}
+
+# Clock cells of the worst hold path, launch side and capture side, leaf
+# first, without the part that both clocks share.
+proc clock_cells {} {
+  global reports
+  report_checks -path_delay min -scenes fast -format full_clock_expanded > $reports/eco_hold_path.txt
+  set handle [open $reports/eco_hold_path.txt]
+  set text [read $handle]
+  close $handle
+  set launch {}
+  set capture {}
+  set side launch
+  set startpoint_clocked 0
+  foreach line [split $text \n] {
+    if {[string match "*data arrival time*" $line]} {
+      set side capture
+      continue
+    }
+    if {![regexp {\s(\S+)/(Y|GCLK|CLK) \((\S+)\)\s*$} $line -> cell pin master]} {
+      continue
+    }
+    if {$pin eq "CLK"} {
+      if {$side eq "launch"} {
+        set startpoint_clocked 1
+      }
+      continue
+    }
+    if {$side eq "launch" && !$startpoint_clocked} {
+      lappend launch $cell
+    } elseif {$side eq "capture"} {
+      lappend capture $cell
+    }
+  }
+  set own_launch {}
+  foreach cell [lreverse $launch] {
+    if {$cell ni $capture} {
+      lappend own_launch $cell
+    }
+  }
+  set own_capture {}
+  foreach cell [lreverse $capture] {
+    if {$cell ni $launch} {
+      lappend own_capture $cell
+    }
+  }
+  return [list $own_launch $own_capture]
+}
+
+set report [open $reports/eco_hold.txt w]
+puts $report [format "before  setup %.1f ps  hold %.1f ps" [slack_ps max] [slack_ps min]]
+
+# swaps
+# A launch clock cell goes to RVT, which delays the launch, and a capture
+# clock cell to LVT, which advances the capture. A swap stays only if the
+# worst hold slack rises and the worst setup slack keeps its margin.
+set swapped 0
+for {set round 0} {$round < $round_limit && [slack_ps min] < $hold_margin_ps} {incr round} {
+  lassign [clock_cells] launch capture
+  set candidates {}
+  foreach cell $launch {
+    lappend candidates [list $cell R]
+  }
+  foreach cell $capture {
+    lappend candidates [list $cell L]
+  }
+  set improved 0
+  foreach candidate $candidates {
+    lassign $candidate cell vt
+    set inst [get_cells $cell]
+    set master [get_property $inst ref_name]
+    set other [twin $master $vt]
+    if {$other eq ""} {
+      continue
+    }
+    set hold [slack_ps min]
+    replace_cell $inst $other
+    set new_hold [slack_ps min]
+    set new_setup [slack_ps max]
+    if {$new_hold > $hold && $new_setup >= $setup_margin_ps} {
+      puts $report [format "swap    %s %s to %s, hold %.1f to %.1f ps, setup %.1f ps" $cell $master [get_name $other] $hold $new_hold $new_setup]
+      incr swapped
+      set improved 1
+      break
+    }
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+  }
+  if {!$improved} {
+    puts $report "no swap on the clock paths of the worst hold path helps"
+    break
+  }
+}
+
+puts $report [format "after   setup %.1f ps  hold %.1f ps  %d swaps" [slack_ps max] [slack_ps min] $swapped]
+close $report
+puts [exec cat $reports/eco_hold.txt]
+write_db $build/eco_hold.odb
