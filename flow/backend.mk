@@ -42,10 +42,10 @@ $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route
 $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) FORCE
 	$(call flow_stamp)
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
+$(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_after.spef &: $(FLOW_STAMPS)/eco
 	$(call flow_run,eco,$(OPENROAD) flow/eco.tcl)
 
-$(FLOW_STAMPS)/eco_hold: $(FLOW_BUILD)/eco.odb flow/eco_hold.tcl $(BACKEND_COMMON) FORCE
+$(FLOW_STAMPS)/eco_hold: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_after.spef flow/eco_hold.tcl $(BACKEND_COMMON) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/eco_hold.odb: $(FLOW_STAMPS)/eco_hold

@@ -10,11 +10,10 @@ set round_limit 20
 # The first round's repair saw its new clock-gate feeds without wires, so a
 # few hold misses can remain. They are met here by threshold-voltage swaps
 # on the clock paths, which keep every wire, since RVT and LVT cells of the
-# kit share their footprint and pins.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_hold.spef
-read_spef $build/eco_hold.spef
+# kit share their footprint and pins. The first round's final extraction is
+# read, because a database written after extraction in the same session
+# lost 15 router patches on M2 in the GDS (run r05).
+read_spef $build/eco_after.spef
 
 proc slack_ps {side} {
   return [expr {[sta::worst_slack_cmd $side] * 1e12}]
