@@ -117,6 +117,8 @@ Every group of registers is clocked through a ``clock_gate`` (an ICG cell whose 
 
 The clock enters at the south pin and feeds one tree with two branches. The register branch is built by OpenROAD's tree builder over every flip-flop and clock gate. Behind each clock gate the builder balances coarsely, so a gated subtree whose registers arrive more than 10 ps before the mean at FF gets buffers in series behind its gate, and registers far from their leaf buffer get a leaf of their own.
 
+After routing, the ECO round gives a clock gate whose clock pin is slower than 50 ps at TT a clock buffer halfway along its leaf wire, repairs slew and hold on extracted parasitics, and routes the design again. Hold misses that this leaves are met by moving clock buffers of the launch side to RVT or of the capture side to LVT. The two flavours share footprint and pins, so no wire changes.
+
 The SRAM clock pins are taken off before the tree is built and hang on the second branch, which starts at the pin so that its long wires load no register trunk. Macros whose clock pins face one channel share a group buffer (BUFx16f), and each group's wire runs north from the pin, across the logic band and into its channel with a repeater every 70 um. The ring banks' clock pins lie at the north ends of their channels, about 315 um of wire from the pin, so even this branch is slower at FF than the register branch would be. Delay stages (BUFx12) are therefore put in front of the register branch at the pin until every group leads the registers that drive it by 75 ps at FF, and each group that then leads by more than 110 ps gets delay stages (BUFx2) of its own. The lower bound of 60 ps meets the macros' 50 ps input hold and the 10 ps hold uncertainty by skew, and the upper bound keeps the read data, 218 ps after the macro clock, clear of the hold time of the registers that capture it. Both are judged at FF, where buffer delay shrinks most. At SS the lead is about three times larger, which the setup repair of the register-to-macro paths has to absorb.
 
 Floorplan

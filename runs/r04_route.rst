@@ -37,7 +37,7 @@ The ECO stage read fresh extracted parasitics of the routed design. It found no 
 
 The clock-tree stage gives the SRAM root and group nets the names of their buffers (``sram_clock_root6926`` is both), and the SPEF reader then takes nodes of those six nets for pins of the instance (STA-1652, "pin sram_clock_root6926:105 not found"). Their parasitics were therefore incomplete in the ECO's timing. The finish stage renames the nets before it writes the database, the netlist and the SPEF.
 
-The ECO's incremental reroute then went wrong: the router reported 686,075 markers at 30% of its first pass, because the nets that kept their wires had no guides in the fresh session. The run was stopped there, the ECO stage went back to a full reroute and out of the chain, and the finish stage reads the routed database.
+The ECO's incremental reroute then went wrong: the router reported 686,075 markers at 30% of its first pass. This record first gave missing guides as the cause. Run r05 showed that the guides were there (664,174 read) and the same failure came with them, so the kept wires are what the router could not work with. The run was stopped there, the ECO stage went back to a full reroute and out of the chain, and the finish stage reads the routed database.
 
 Finish and sign-off
 -------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures of the whole sign-off run of r04, against which the check ``record`` compares later runs.
+Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures of the whole sign-off run of r05, against which the check ``record`` compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +56,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0
      - 10,381 (3,421 hold buffers, 3.36%)
      - record r04
+   * - r05
+     - 681443b, 03e7f86
+     - two ECO rounds on r04's routed database, finished, whole sign-off run (SIGNOFF PASS); figures from the sign-off run
+     - +33.0
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 10,409 (3,690 hold buffers, 3.62%)
+     - record r05

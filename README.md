@@ -4,11 +4,11 @@
 
 ![routed layout](runs/images/dclf_routed.png)
 
-The picture is the routed design of run r04 (ring banks along the north edge, row stores on the south edge, logic in the band between, M2 to M7 wiring over the grid). The design is **not signed off**: the whole sign-off run of r04 ends SIGNOFF FAIL with 25 checks passed and three failed (structure, slack, electrical), with the misses listed in `signoff/pending`.
+The picture is the routed design of run r05 (ring banks along the north edge, row stores on the south edge, logic in the band between, M2 to M7 wiring over the grid). The whole sign-off run of r05 gives SIGNOFF PASS (28 checks passed, six not applicable), and the project's own checks pass on the same final database. `signoff/pending` is empty. That run and the checks ran stage by stage on one build folder. `make signoff` has not yet run in one go from a clean checkout, which is what signs the design off.
 
 ## Targets and results
 
-Figures from the whole sign-off run of run r04 (`signoff run signoff/dclf.toml`, files of commit 026e9ef), from the flow's own reports of that run, and from the project's own checks on its final database, unless the row says otherwise.
+Figures from the whole sign-off run of run r05 (`signoff run signoff/dclf.toml`, flow files of commits 681443b and 03e7f86), from the flow's own reports of that run, and from the project's own checks on its final database, unless the row says otherwise.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -18,18 +18,18 @@ Figures from the whole sign-off run of run r04 (`signoff run signoff/dclf.toml`,
 | coverage | 90% lines and branches | 100% lines, 98.8% branches | met |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 100% | met |
 | equivalence, netlist against RTL | proved | `equiv` 6 of 6, `rtl` 6 of 6 | met |
-| cell count | at most 1.5 x 67,000 | 64,462 after synthesis | met |
+| cell count | at most 1.5 x 67,000 | 64,462 after synthesis, 70,005 placed | met |
 | outline | about 1.3:1, 56% starting utilization, fixed at freeze | die 181.872 x 237.600 um (43,213 um2), core 179.712 x 233.280 um (1.298), 55.9% | met, frozen |
-| setup at SS, both modes, extracted | no negative slack | +32.7 ps at SS in `func`, +5.5 ns in `shift` | met |
-| hold at FF, both modes, extracted | no negative slack | -0.3 ps on one scan-in endpoint (`u_scheduler.entry_value[101]_reg/SI`) of 22,841 | missed, pending |
-| slew, capacitance, fanout | Liberty limits | one SI pin at 324.8 ps against 320 ps at SS | missed, pending |
-| clock-pin slew at TT | 60 ps | 78.3 ps at one clock gate (`u_ring.g_lane[0].u_lane_gate.u_icg/CLK`), registers 33.5 ps, macros 38.3 ps | missed, pending |
+| setup at SS, both modes, extracted | no negative slack | +33.0 ps at SS in `func`, +5.44 ns in `shift` | met |
+| hold at FF, both modes, extracted | no negative slack | +2.0 ps at FF (+7.5 at SS, +10.1 at TT) | met |
+| slew, capacitance, fanout | Liberty limits | no violation (`electrical` 13 of 13) | met |
+| clock-pin slew at TT | 60 ps | 47.4 ps worst at a clock gate, registers 35.3 ps, macros 38.4 ps (own check); 36.3 ps (sign-off `clocks`) | met |
 | SRAM clock lead at FF | at least 60 ps | 73.1 ps least (`u_smoothing.u_rows.g_macro[0]`) | met |
-| register clock arrival at FF (SS) | reported | 228.7 to 289.9 ps, mean 261.6 (379.3 to 491.0, mean 443.8) | reported |
+| register clock arrival at FF (SS) | reported | 228.4 to 289.4 ps, mean 262.1 (379.1 to 490.2, mean 444.9); sign-off skew 111.1 ps, port skew 44.7 ps | reported |
 | SLVT share | at most 32% | 0% (no SLVT cell) | met |
-| hold buffers | under 8% of cell area | 3,421 buffers, 349.1 um2, 3.36% | met |
+| hold buffers | under 8% of cell area | 3,690 buffers, 376.6 um2, 3.62% | met |
 | static IR drop | 3% per rail | 2.5 mV (0.36%) at 58.8 mW of workload power | met |
-| routing, DRC, LVS | clean | no global-route overflow, 0 router markers, `routing`, `drc` (92 of 456 windows drawn) and `lvs` pass | met |
+| routing, DRC, LVS | clean | no global-route overflow, 0 router markers, `routing`, `drc` (92 of 456 windows drawn) and `lvs` pass; 402,800 um of wire | met |
 | scan | eight chains, full scan | 8 chains of 1,334 or 1,335 flops, all 10,675; shift simulation passes on the final netlist | met |
 | reset | no unknown control output | four-state runs pass on RTL and on the synthesized netlist | met |
 
@@ -58,14 +58,13 @@ The test command is:
 
 It takes about 24 minutes on 12 threads. It runs the model's self-check, regenerates the test cases and the cosine ROM and compares them, runs `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, runs the flow through scan stitching and detailed placement, runs `signoff run --early` on the placed database, and runs the project's own checks: the floorplan and scan check, the four-state reset simulation, and three of the bad inputs that these checks must fail on.
 
-Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing and finishing to the final database, DEF, netlist, SPEF and GDS, about 2 h 45 min on 8 threads, most of it in detailed routing), `make signoff` (every stage from a clean checkout, the whole sign-off run, about 26 minutes on 12 threads, and the project's own checks on the final database), `make flow-eco` (the ECO stage, a repair on extracted parasitics with a full reroute, not in the chain), `make views` (the hand-off views), `make scan-shift-sim` (a shift through all eight chains of the stitched netlist, about ten minutes in Icarus), `make faults` (every bad input), `make check-final` (the project's own checks of the final database).
+Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, the two ECO rounds and finishing to the final database, DEF, netlist, SPEF and GDS, about 5 h on 8 threads, most of it in the two detailed routes), `make signoff` (every stage from a clean checkout, the whole sign-off run, about 30 minutes on 12 threads, and the project's own checks on the final database, which run even when the sign-off run fails), `make flow-eco` and `make flow-eco-hold` (the ECO rounds: a repair on extracted parasitics with a full reroute, then threshold-voltage swaps on clock paths that keep every wire), `make views` (the hand-off views), `make scan-shift-sim` (a shift through all eight chains of the stitched netlist, about ten minutes in Icarus), `make faults` (every bad input), `make check-final` (the project's own checks of the final database).
 
 ## Open items
 
-- The whole sign-off run of r04 ends SIGNOFF FAIL. Hold misses by 0.3 ps on one scan link and one scan input is 4.8 ps over its slew limit, in both modes, and the project's final check finds one clock-gate clock pin at 78.3 ps at TT. These stand in `signoff/pending`. The ECO stage that would repair them reroutes every net, about 1 h 45 min, and has not been run.
-- The `structure` check failed in that run on the output header's constant bits and the reserved input bits. They are now listed under `[[allow]]` in `signoff/dclf.toml`, with the format's reason, and a run of `--only structure` on the same final netlist then passed (20 constant outputs and 9 unread inputs listed).
-- The clock-tree stage names the SRAM root and group nets like their buffers, which SPEF readers misread. The finish stage renames them before it writes the final database and SPEF. Any stage between the tree and the finish (route, ECO) times those six nets with incomplete parasitics.
-- `make signoff` has been run in its parts (flow, backend, the whole sign-off run, the own checks) on one build, not yet in one go from a clean checkout.
+- The design passed the whole sign-off run and the project's own checks in run r05, with every stage run by make on one build folder. `make signoff` has not yet been run in one go from a clean checkout, so the design is not yet signed off by that rule.
+- The first ECO round's script does not write its final SPEF when it finds nothing to repair, and the second round needs that file, so a routed database with nothing to repair would stop the second round. Its comment on the incremental reroute also still names missing guides as the cause, which run r05 disproved. Both wait for the next change that reruns that stage.
+- An incremental reroute that keeps the untouched wires does not work with this router: twice it reported about 690,000 markers at 30% of its first pass (runs r04 and r05). Any ECO that adds cells after routing therefore costs a full reroute of about two hours.
 - The RTL is frozen with the outline (die 181.872 x 237.600 um, 43,213 um2; core 179.712 x 233.280 um). The floorplan script still computes the outline from the netlist, and the floorplan check fails if it leaves the frozen figures.
-- The hand-off views are built by `make views` into `build/dclf/views/`: abstract LEF (181.872 x 237.6 um), Liberty timing models at SS and FF (each corner in a session of its own, written without the ports' driving cell), the scan netlist, SPEF, GDS and both SDC files. It ran once on the final database of r04. The models have not been compared with flat timing, and the SDC files read the sign-off command's helper for the mean clock arrival.
+- The hand-off views are built by `make views` into `build/dclf/views/`: abstract LEF (181.872 x 237.6 um), Liberty timing models at SS and FF (each corner in a session of its own, written without the ports' driving cell), the scan netlist, SPEF, GDS and both SDC files. They were built from the final database of r05. The models have not been compared with flat timing, and the SDC files read the sign-off command's helper for the mean clock arrival.
 - An earlier draw of mutants left one survivor that no test can reach: the reset term of a clock-gate enable of the transform's intermediate registers, which are written before they are read. Another survivor, a stuck bank bit on the group-end path of the scheduler, was answered by a better test (groups whose last word is covered while the transform is idle, in both banks, in the bands run).
