@@ -64,10 +64,12 @@ $(FLOW_STAMPS)/final_clock: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef scr
 $(BACKEND_REPORTS)/final_clock.txt: $(FLOW_STAMPS)/final_clock
 	$(call flow_run,final_clock,STAGE_ODB=final.odb STAGE_SPEF=$(FLOW_BUILD)/final.spef $(OPENROAD) scripts/clock_report.tcl)
 
-# hold per endpoint on the route stage's estimate against the first ECO
-# round's extraction, both on the routed database
+# hold per endpoint and the clock gates' clock slew on the route stage's
+# estimate against the first ECO round's extraction, both on the routed
+# database
 .PHONY: hold-estimate
 hold-estimate: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.odb
 	$(call flow_run,hold_estimate,STAGE_ODB=route.odb STAGE_SPEF=$(FLOW_BUILD)/eco_before.spef \
-	  HOLD_TABLE=$(BACKEND_REPORTS)/hold_estimate.csv $(OPENROAD) scripts/hold_estimate.tcl)
-	tail -2 $(FLOW_LOGS)/hold_estimate.log
+	  HOLD_TABLE=$(BACKEND_REPORTS)/hold_estimate.csv GATE_TABLE=$(BACKEND_REPORTS)/gate_estimate.csv \
+	  $(OPENROAD) scripts/hold_estimate.tcl)
+	grep -E '^(hold estimate|on the|gate clock|[0-9]+ pins over|no pin over)' $(FLOW_LOGS)/hold_estimate.log

@@ -1,6 +1,8 @@
 set stage_input $::env(STAGE_ODB)
+set stage_corners {slow typical fast}
 set ::clock_tree_built 1
 source [file dirname [info script]]/open_corners.tcl
+source [file dirname [info script]]/gate_feeds.tcl
 
 # The routed wires are taken off in this session only, so that the global
 # router routes every net of the routed netlist again, with the route
@@ -33,10 +35,21 @@ proc endpoint_slacks {} {
   return $slacks
 }
 
+# clock-gate clock pins' slew at TT, in ps
+proc gate_slew_table {} {
+  set slews [dict create]
+  foreach entry [gate_slews] {
+    dict set slews [get_full_name [lindex $entry 0]] [lindex $entry 1]
+  }
+  return $slews
+}
+
 estimate_parasitics -global_routing
 set estimated [endpoint_slacks]
+set estimated_gates [gate_slew_table]
 read_spef $::env(STAGE_SPEF)
 set extracted [endpoint_slacks]
+set extracted_gates [gate_slew_table]
 
 set out [open $::env(HOLD_TABLE) w]
 puts $out "endpoint,estimated_ps,extracted_ps"
@@ -67,3 +80,31 @@ puts [format "hold estimate less extracted, %d endpoints: median %s, 90%% %s, 99
   [llength $differences] {*}[quantiles $differences]]
 puts [format "on the %d endpoints under 5 ps extracted: median %s, 90%% %s, 99%% %s, worst %s ps" \
   [llength $short] {*}[quantiles $short]]
+
+# clock-gate pins: extracted less estimated slew, and the lowest estimate of
+# a pin that extraction puts over 50 ps
+set out [open $::env(GATE_TABLE) w]
+puts $out "pin,estimated_ps,extracted_ps"
+set gate_differences {}
+set lowest_over 1e9
+set over 0
+dict for {pin slew} $extracted_gates {
+  set estimate [dict get $estimated_gates $pin]
+  puts $out [format "%s,%.1f,%.1f" $pin $estimate $slew]
+  lappend gate_differences [expr {$slew - $estimate}]
+  if {$slew > 50.0} {
+    incr over
+    set lowest_over [expr {min($lowest_over, $estimate)}]
+  }
+}
+close $out
+if {![llength $gate_differences]} {
+  error "no clock-gate pin read"
+}
+puts [format "gate clock slew extracted less estimated, %d pins: median %s, 90%% %s, 99%% %s, worst %s ps" \
+  [llength $gate_differences] {*}[quantiles $gate_differences]]
+if {$over} {
+  puts [format "%d pins over 50 ps extracted; the lowest estimate among them %.1f ps" $over $lowest_over]
+} else {
+  puts "no pin over 50 ps extracted"
+}
