@@ -11,9 +11,8 @@ set slew_margin_percent 10
 # was within 1.7 ps of extraction at the 99th percentile, but one pin read
 # 40.1 ps estimated and 61.5 ps extracted, against the 60 ps limit; the route
 # guides of its leaf net run 32 um on each of M2 and M3 (make hold-estimate).
-# The threshold
-# leaves 25 ps to such an error; on r06's estimate it would have fed four
-# more pins.
+# The threshold leaves 25 ps to such an error; on r06's estimate it would
+# have fed four more pins.
 set gate_slew_ps 35.0
 
 # Hold on extracted parasitics came out up to 16 ps worse than the global
