@@ -48,13 +48,17 @@ ci-function:
 ci-early: flow-place
 	signoff run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff/early -j $(THREADS)
 
-# every stage from a clean checkout to GDS, the whole sign-off run, and the
-# project's own checks of what the command does not measure
-# The own checks run even when the sign-off run fails, and the target fails
-# if either does.
+# every stage from a clean checkout to GDS, the whole sign-off run, the
+# hand-off views with their checks, and the project's own checks of what the
+# command does not measure
+# The views are built beside the sign-off run. The own checks run even when
+# the sign-off run fails, and the target fails if any part does.
 signoff: flow backend
-	status=0; \
+	status=0; mkdir -p $(BUILD)/logs; \
+	$(MAKE) -k views check-views > $(BUILD)/logs/views_all.log 2>&1 & views=$$!; \
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) || status=1; \
+	if wait $$views; then echo "views: built and checked, see $(BUILD)/logs/views_all.log"; \
+	else tail -30 $(BUILD)/logs/views_all.log; echo "views: failed, see $(BUILD)/logs/views_all.log"; status=1; fi; \
 	$(MAKE) -k check-floorplan check-final scan-shift-sim PLACED_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) -k four-state-sim four-state-netlist || status=1; \
 	exit $$status
