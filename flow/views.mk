@@ -72,3 +72,18 @@ fault-views-abstract:
 	grep -q '^PASS abstract_pins' $(VIEWS_FAULTS)/abstract_clean.log
 	! $(FLOW_ENV) LEF=$(VIEWS_FAULTS)/dclf.lef $(OPENROAD) scripts/check_views_abstract.tcl > $(VIEWS_FAULTS)/abstract_bad.log
 	grep '^FAIL abstract_pins: .*s_axis_tvalid on the east edge, plan west' $(VIEWS_FAULTS)/abstract_bad.log
+
+# A change of scan_en, which both modes hold constant, timed on the final
+# database without the case analysis, setup at SS and hold at FF, each in a
+# session of its own. The final database is read as it stands and not
+# rebuilt, so the report also runs on a folder that holds only final.odb,
+# final.spef and lib.
+.PHONY: scan-enable-timing
+scan-enable-timing:
+	rm -f $(BACKEND_REPORTS)/scan_enable_slow.txt $(BACKEND_REPORTS)/scan_enable_fast.txt $(BACKEND_REPORTS)/scan_enable_timing.txt
+	$(call flow_run,scan_enable_slow,SCAN_CORNER=slow STAGE_ODB=final.odb STAGE_SPEF=$(FLOW_BUILD)/final.spef \
+	  SCAN_REPORT=$(BACKEND_REPORTS)/scan_enable_slow.txt $(OPENROAD) scripts/scan_enable_timing.tcl)
+	$(call flow_run,scan_enable_fast,SCAN_CORNER=fast STAGE_ODB=final.odb STAGE_SPEF=$(FLOW_BUILD)/final.spef \
+	  SCAN_REPORT=$(BACKEND_REPORTS)/scan_enable_fast.txt $(OPENROAD) scripts/scan_enable_timing.tcl)
+	cat $(BACKEND_REPORTS)/scan_enable_slow.txt $(BACKEND_REPORTS)/scan_enable_fast.txt > $(BACKEND_REPORTS)/scan_enable_timing.txt
+	cat $(BACKEND_REPORTS)/scan_enable_timing.txt
