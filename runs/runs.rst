@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures of the whole sign-off run of r05, against which the check ``record`` compares later runs.
+Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures of run r06's final database (placement, routing, slack and power, renewed with ``--only``; the rest from r05's whole sign-off run), against which the check ``record`` compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - \-
      - \-
      - record r06
+   * - r07
+     - 060bb4f
+     - clean ``make signoff`` in one launch: routed, two ECO rounds without a reroute, finished, whole sign-off run (SIGNOFF PASS), own checks and views passed; release 1.0; figures from the sign-off run
+     - +26.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 10,760 (7,115 hold buffers, 6.75%)
+     - record r07
