@@ -98,7 +98,17 @@ The project's own checks on the same database passed: the floorplan check 11 of 
 Release run
 -----------
 
-``signoff run signoff/dclf.toml --release`` ran on the same build folder from a checkout of main beside the locked limits, at 4 threads, from 21:10, beside the sign-off run of ``make signoff``. When this record was written it had passed 25 checks, ``lock`` (2 of 2) among them, with ``rebuilt``, ``frozen`` and ``antenna`` not applicable and none failed; ``mutants``, ``drc``, ``goals``, ``faults`` and ``record`` were still running.
+``signoff run signoff/dclf.toml --release`` ran on the same build folder from a checkout of main beside the locked limits, at 4 threads, from 21:10, beside the sign-off run of ``make signoff``. It ended at 22:19 with:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 3916 s
+   PASS  drc          3 of 3 items passed, 4135 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dclf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is this database.
 
 Not run or left open
 --------------------

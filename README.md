@@ -6,7 +6,7 @@
 
 The picture is the routed design of run r07 (ring banks along the north edge, row stores on the south edge, logic in the band between, M2 to M7 wiring over the grid).
 
-Release 1.0 is the commit tagged `v1.0`. Its design is the final database of run r07 (`runs/r07_release.rst`), one `make signoff` from a clean clone of commit 060bb4f with an empty build folder, at 8 threads, in one launch of 5 h 2 min. Its whole sign-off run gave SIGNOFF PASS (28 passed), the project's own checks passed on its database, and it built the hand-off views, whose checks passed. The design is therefore signed off by the project's rule. `signoff run signoff/dclf.toml --release` on the same database, from a checkout beside the locked limits (4 threads, started at 21:10), had passed 25 checks, `lock` among them, with none failed, when this was written; its last checks (mutants, drc, record) were still running, and its verdict is recorded in `runs/r07_release.rst`. The commits from 060bb4f to the tag change documents, run records, the picture and two report scripts that `make signoff` does not run, and no stage of the flow.
+Release 1.0 is the commit tagged `v1.0`. Its design is the final database of run r07 (`runs/r07_release.rst`), one `make signoff` from a clean clone of commit 060bb4f with an empty build folder, at 8 threads, in one launch of 5 h 2 min. Its whole sign-off run gave SIGNOFF PASS (28 passed), the project's own checks passed on its database, and it built the hand-off views, whose checks passed. The design is therefore signed off by the project's rule. `signoff run signoff/dclf.toml --release` on the same database, from a checkout beside the locked limits at 4 threads, gave SIGNOFF PASS (29 passed, `lock` and `record` among them) in 1 h 9 min. The commits from 060bb4f to the tag change documents, run records, the picture and two report scripts that `make signoff` does not run, and no stage of the flow.
 
 ## Targets and results
 
