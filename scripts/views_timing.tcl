@@ -8,8 +8,8 @@ read_corner_libs $corner $mode
 
 # The project SDC is read on the final database as sign-off reads it, and the
 # hand-off SDC on the netlist alone, with the kit's LEF only for the linker.
-# The wrapper holds the Liberty model and the abstract in place of the
-# netlist, and every one of its pins must find its port in both.
+# The wrapper holds the Liberty models, late and early, and the abstract in
+# place of the netlist, and every one of its pins must find its port in both.
 switch $::env(VIEW_SOURCE) {
   project {
     read_db $build/final.odb
@@ -23,7 +23,8 @@ switch $::env(VIEW_SOURCE) {
     read_spef $build/final.spef
   }
   wrapper {
-    read_liberty -corner $corner $::env(VIEW_MODEL)
+    read_liberty -corner $corner -max $::env(VIEW_MODEL_MAX)
+    read_liberty -corner $corner -min $::env(VIEW_MODEL_MIN)
     read_lef $tech_lef
     read_lef $::env(VIEW_LEF)
     read_verilog $::env(VIEW_WRAPPER)
