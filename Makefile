@@ -66,6 +66,7 @@ signoff: flow backend
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/views.mk
+-include flow/trial.mk
 -include tests/faults/faults.mk
 -include tests/faults/scan_description.mk
 

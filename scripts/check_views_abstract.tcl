@@ -357,4 +357,350 @@ check abstract_obstructions {
     [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : "M1 to M7 cover the core, M8 and M9 cover all $straps mesh straps"}]
 }
 
+# clock pins
+check abstract_clock {
+  set problems {}
+  set clocks {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend clocks $name
+    if {![dict exists $abstract pins $name] || [dict get $abstract pins $name use] ne "CLOCK"} {
+      lappend problems "$name is [expr {[dict exists $abstract pins $name] ? "USE [dict get $abstract pins $name use]" : "missing"}]"
+    }
+  }
+  if {![llength $clocks]} {
+    lappend problems "no clock net at a port of the final database"
+  }
+  result abstract_clock [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [join $problems {; }] : "[join $clocks {, }] USE CLOCK"}]
+}
+
+# pin cuts
+# Each signal pin is cut out of its layer's obstruction by the spacing that
+# the layer asks next to a wide shape, the larger of its SPACING and its
+# spacing table (0.072 um on M4 and M5).
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set die_um [box_um $die]
+lassign $die_um - - die_width die_height
+set cuts {}
+dict for {name pin} [dict get $abstract pins] {
+  if {[dict get $pin use] in {POWER GROUND}} {
+    continue
+  }
+  foreach shape [dict get $pin shapes] {
+    lassign $shape layer box
+    set tech_layer [$tech findLayer $layer]
+    set large [expr {[[$block getDieArea] dx] + [[$block getDieArea] dy]}]
+    set spacing [um [expr {max([$tech_layer getSpacing], [$tech_layer findV55Spacing $large $large])}]]
+    lassign $box x0 y0 x1 y1
+    dict lappend cuts $layer [list $name $box [list [expr {max(0, $x0 - $spacing)}] [expr {max(0, $y0 - $spacing)}] \
+      [expr {min($die_width, $x1 + $spacing)}] [expr {min($die_height, $y1 + $spacing)}]] $spacing]
+  }
+}
+
+proc layer_boxes {layer} {
+  set obstructions [dict get $::abstract obstructions]
+  return [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+}
+
+proc layer_cuts {layer} {
+  return [expr {[dict exists $::cuts $layer] ? [dict get $::cuts $layer] : {}}]
+}
+
+# the parts of a box that no obstruction covers, in horizontal bands
+proc uncovered {box boxes} {
+  lassign $box left bottom right top
+  set ys [list $bottom $top]
+  set clipped {}
+  foreach other $boxes {
+    lassign $other x0 y0 x1 y1
+    set x0 [expr {max($x0, $left)}]
+    set y0 [expr {max($y0, $bottom)}]
+    set x1 [expr {min($x1, $right)}]
+    set y1 [expr {min($y1, $top)}]
+    if {$x1 > $x0 && $y1 > $y0} {
+      lappend clipped [list $x0 $y0 $x1 $y1]
+      lappend ys $y0 $y1
+    }
+  }
+  set ys [lsort -real -unique $ys]
+  set open {}
+  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+    set ya [lindex $ys $j]
+    set yb [lindex $ys $j+1]
+    set spans {}
+    foreach other $clipped {
+      lassign $other x0 y0 x1 y1
+      if {$y0 <= $ya && $yb <= $y1} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set x $left
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x0 > $x + 1e-6} {
+        lappend open [list $x $ya $x0 $yb]
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < $right - 1e-6} {
+      lappend open [list $x $ya $right $yb]
+    }
+  }
+  return $open
+}
+
+proc within {inner outer} {
+  lassign $inner x0 y0 x1 y1
+  lassign $outer a0 b0 a1 b1
+  return [expr {$x0 >= $a0 - 1e-6 && $y0 >= $b0 - 1e-6 && $x1 <= $a1 + 1e-6 && $y1 <= $b1 + 1e-6}]
+}
+
+# obstructions along the outline: every edge on M1 to M9 is covered but
+# where a pin is cut out
+check abstract_edges {
+  set problems {}
+  set edge 0.001
+  set sides [list west [list 0 0 $edge $die_height] east [list [expr {$die_width - $edge}] 0 $die_width $die_height] \
+    south [list 0 0 $die_width $edge] north [list 0 [expr {$die_height - $edge}] $die_width $die_height]]
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    foreach {side strip} $sides {
+      set length 0.0
+      foreach gap [uncovered $strip [layer_boxes $layer]] {
+        set cut_gap 0
+        foreach cut [layer_cuts $layer] {
+          if {[within $gap [lindex $cut 2]]} {
+            set cut_gap 1
+          }
+        }
+        if {!$cut_gap} {
+          lassign $gap x0 y0 x1 y1
+          set length [expr {$length + max($x1 - $x0, $y1 - $y0)}]
+        }
+      }
+      if {$length > 0} {
+        lappend problems [format "%s leaves %.3f um of the %s edge open" $layer $length $side]
+      }
+    }
+  }
+  result abstract_edges [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 9] {; }] : "M1 to M9 reach the west, east, south and north edges, open only at the pin cuts"}]
+}
+
+# block metal of other nets inside the pin cuts, which may stay obstructed
+proc wire_shapes {body} {
+  set lambda [list {layer box net} $body]
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          foreach via_box [[$shape getTechVia] getBoxes] {
+            apply $lambda [[$via_box getTechLayer] getName] \
+              [list [expr {[$point getX] + [$via_box xMin]}] [expr {[$point getY] + [$via_box yMin]}] \
+                [expr {[$point getX] + [$via_box xMax]}] [expr {[$point getY] + [$via_box yMax]}]] [$net getName]
+          }
+        } else {
+          apply $lambda [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] [$net getName]
+        }
+      }
+    }
+  }
+}
+
+set foreign {}
+check foreign_metal {
+  set reach_um 0.0
+  dict for {layer layer_cut_list} $cuts {
+    foreach cut $layer_cut_list {
+      lassign [lindex $cut 2] x0 y0 x1 y1
+      set reach_um [expr {max($reach_um, min($x1, $y1, $die_width - $x0, $die_height - $y0))}]
+    }
+  }
+  set ::cut_reach [expr {round($reach_um * $dbu)}]
+  wire_shapes {
+    if {![dict exists $::cuts $layer]} {
+      return
+    }
+    lassign $box x0 y0 x1 y1
+    if {$x0 > $::cut_reach && $y0 > $::cut_reach && [$::die xMax] - $x1 > $::cut_reach && [$::die yMax] - $y1 > $::cut_reach} {
+      return
+    }
+    lassign [lmap value $box {expr {double($value) / $::dbu}}] x0 y0 x1 y1
+    foreach cut [dict get $::cuts $layer] {
+      lassign $cut name - zone
+      lassign $zone a0 b0 a1 b1
+      if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0 && $net ne [[[$::block findBTerm $name] getNet] getName]} {
+        dict lappend ::foreign $name [list [expr {max($x0, $a0)}] [expr {max($y0, $b0)}] [expr {min($x1, $a1)}] [expr {min($y1, $b1)}]]
+      }
+    }
+  }
+}
+
+# no obstruction on a signal pin or within its cut, but over metal of
+# another net
+check abstract_cuts {
+  set problems {}
+  set count 0
+  set kept 0
+  dict for {layer layer_cut_list} $cuts {
+    set boxes [layer_boxes $layer]
+    foreach cut $layer_cut_list {
+      lassign $cut name box zone spacing
+      lassign $zone x0 y0 x1 y1
+      set area [covered_area $zone $boxes]
+      if {[dict exists $foreign $name]} {
+        set overlaps {}
+        foreach metal [dict get $foreign $name] {
+          lassign $metal m0 n0 m1 n1
+          foreach other $boxes {
+            lassign $other o0 p0 o1 p1
+            if {max($m0, $o0) < min($m1, $o1) && max($n0, $p0) < min($n1, $p1)} {
+              lappend overlaps [list [expr {max($m0, $o0)}] [expr {max($n0, $p0)}] [expr {min($m1, $o1)}] [expr {min($n1, $p1)}]]
+            }
+          }
+        }
+        set area [expr {$area - [covered_area $zone $overlaps]}]
+        incr kept
+      }
+      if {$area > 1e-9} {
+        lappend problems [format "%s on %s: %.5f um2 of obstruction within %.3f um" $name $layer $area $spacing]
+      }
+      incr count
+    }
+  }
+  result abstract_cuts [expr {![llength $problems] && $count > 0}] \
+    [expr {[llength $problems] ? "[llength $problems] pins: [join [lrange $problems 0 9] {; }]" : "$count pin shapes with no obstruction within their cut ([join [lsort -unique [lmap {layer list} $cuts {format "%s %.3f um" $layer [lindex $list 0 3]}]] {, }]) but over other nets' metal in $kept of them"}]
+}
+
+# block shapes outside the obstructions: each open part of a layer lies in
+# the cut of a pin, and holds metal of that pin's net only
+check abstract_exposed {
+  set problems {}
+  set open {}
+  foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] ni {ROUTING CUT} || $name in {V0 V9 Pad}} {
+      continue
+    }
+    foreach gap [uncovered $die_um [layer_boxes $name]] {
+      set owner ""
+      foreach cut [layer_cuts $name] {
+        if {[within $gap [lindex $cut 2]]} {
+          set bterm [$block findBTerm [lindex $cut 0]]
+          set owner [expr {$bterm eq "NULL" ? "" : [[$bterm getNet] getName]}]
+        }
+      }
+      if {$owner eq ""} {
+        lappend problems "$name open at [lmap value $gap {format %.3f $value}] outside every pin cut"
+      }
+      lappend open [list $name $gap $owner]
+    }
+  }
+  # open parts by squares of 2 um, for the search
+  set square [expr {2 * $dbu}]
+  set ::squares {}
+  foreach item $open {
+    lassign [lindex $item 1] x0 y0 x1 y1
+    for {set i [expr {int(floor($x0 * $dbu / $square))}]} {$i <= int(floor($x1 * $dbu / $square))} {incr i} {
+      for {set j [expr {int(floor($y0 * $dbu / $square))}]} {$j <= int(floor($y1 * $dbu / $square))} {incr j} {
+        dict lappend ::squares $i,$j $item
+      }
+    }
+  }
+  proc hits {box_dbu} {
+    global square squares
+    lassign $box_dbu x0 y0 x1 y1
+    set found {}
+    for {set i [expr {$x0 / $square}]} {$i <= $x1 / $square} {incr i} {
+      for {set j [expr {$y0 / $square}]} {$j <= $y1 / $square} {incr j} {
+        if {[dict exists $squares $i,$j]} {
+          lappend found {*}[dict get $squares $i,$j]
+        }
+      }
+    }
+    set overlapping {}
+    lassign [lmap value $box_dbu {um $value}] x0 y0 x1 y1
+    foreach item [lsort -unique $found] {
+      lassign [lindex $item 1] a0 b0 a1 b1
+      if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+        lappend overlapping $item
+      }
+    }
+    return $overlapping
+  }
+  proc exposed {layer_name box_dbu net_name} {
+    foreach item [hits $box_dbu] {
+      lassign $item name gap owner
+      if {$name eq $layer_name && $net_name ne $owner} {
+        lappend ::problems "$layer_name of [expr {$net_name eq "" ? "a cell" : $net_name}] at [format "%.3f %.3f" [um [lindex $box_dbu 0]] [um [lindex $box_dbu 1]]] open in [expr {$owner eq "" ? "a hole" : "a cut of $owner"}]"
+      }
+    }
+  }
+  set shapes 0
+  if {[llength $open]} {
+    set path_itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        $path_itr begin $wire
+        while {[$path_itr getNextPath $path]} {
+          while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            incr shapes
+            if {[$shape isVia]} {
+              foreach via_box [[$shape getTechVia] getBoxes] {
+                set point [$path_shape cget -point]
+                set x [$point getX]
+                set y [$point getY]
+                exposed [[$via_box getTechLayer] getName] [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                  [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]] [$net getName]
+              }
+            } else {
+              exposed [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] [$net getName]
+            }
+          }
+        }
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          incr shapes
+          if {[$sbox isVia]} {
+            foreach item [hits [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]] {
+              lappend problems "via of [$net getName] at [format "%.3f %.3f" [um [$sbox xMin]] [um [$sbox yMin]]] by the open [lindex $item 0]"
+            }
+          } else {
+            exposed [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] [$net getName]
+          }
+        }
+      }
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach item [hits [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] {
+        lappend problems "cell [$inst getName] under the open [lindex $item 0] at [format "%.3f %.3f" {*}[lrange [lindex $item 1] 0 1]]"
+      }
+    }
+  }
+  set problems [lsort -unique $problems]
+  result abstract_exposed [expr {![llength $problems] && [llength $open] > 0}] \
+    [expr {[llength $problems] ? "[llength $problems] problems: [join [lrange $problems 0 9] {; }]" : \
+      "[llength $open] open parts on M1 to M9 and V1 to V8, each in a pin cut, hold only the pin's own net among $shapes wire and strap shapes and every cell"}]
+}
+
 finish
