@@ -3,7 +3,7 @@ Integration
 
 ``dclf`` is the DC reconstruction and LLF stage of one JPEG XL decode pipe, and the accelerator places one copy in each of its eight pipes. The block is a hard ASAP7 macro with one clock, a synchronous reset, a 128-bit AXI4-Stream input on the west edge, a 128-bit AXI4-Stream output on the east edge, and eight scan chains whose pins sit with the clock and reset on the south edge. Inside it holds about 73,000 cells and nine SRAM macros.
 
-The figures on this page are those of run r07, from its final database, the flow's reports on it, the views that ``make signoff`` built from it with their checks, and the whole sign-off run on it, unless the text names another source. ``scripts/integration_figures.py`` prints each of them with the file that it was read from.
+The figures on this page are those of run r07, from its final database, the flow's reports on it, the views that ``make signoff`` built from it with their checks, and the whole sign-off run on it, unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
 
 Outline and placement
 ---------------------
@@ -26,7 +26,7 @@ Outline and placement
    * - macros
      - four ``fakeram7_256x256`` along the north edge and five ``fakeram_256x64`` along the south edge, each with a 2 um halo free of cells
 
-Every cell, wire and strap of the block lies inside the outline. The cells and rails stop at the core, 1.080 um inside the west and east edges and 2.160 um inside the south and north edges, and only the pins reach the outline. The chip must leave room for its wires to reach the pins on the west, east and south edges. The north edge has no pins. No spacing to neighbouring layout was derived, since the block was checked for DRC on its own only.
+Every cell, wire and strap of the block lies inside the outline. The cells and rails stop at the core, 1.080 um inside the west and east edges and 2.160 um inside the south and north edges, and only the pins reach the outline. The chip must leave room for its wires to reach the pins on the west, east and south edges. The north edge has no pins. Top cells and wires may come up to the outline, a keep-out of 0 um, which the trial integration measured (see Keep-out and trial integration).
 
 ASAP7 layers have fixed directions, so the block can only be placed N, FN, FS or S. A mirrored copy moves its pins to other edges (FN swaps the west and east edges), and only N was built and checked.
 
@@ -169,7 +169,7 @@ Signals route on M2 to M7 and clocks on M4 to M7, and M1 carries only the cells'
 Clock
 -----
 
-``clk`` enters at the south pin and feeds one tree. The SRAM clock pins hang on a branch of their own from the pin and lead the registers that drive them, at least 72.9 ps at FF in run r07. The tree was timed with a ``BUFx2_ASAP7_75t_R`` driving the pin. To the chip's clock tree the pin is a single sink whose insertion delay is the block's own, so the chip must deliver the edge that much earlier than at its own registers that exchange data with the block, or count the difference in its own budgets.
+``clk`` enters at the south pin and feeds one tree. The SRAM clock pins hang on a branch of their own from the pin and lead the registers that drive them, at least 73.5 ps at FF in run r07. The tree was timed with a ``BUFx2_ASAP7_75t_R`` driving the pin. To the chip's clock tree the pin is a single sink whose insertion delay is the block's own, so the chip must deliver the edge that much earlier than at its own registers that exchange data with the block, or count the difference in its own budgets.
 
 .. list-table::
    :header-rows: 1
@@ -255,48 +255,70 @@ In the ``func`` mode the chip's logic therefore has 550 ps from the clock edge a
 
 In the whole sign-off run of r07 setup slack was +26.2 ps at SS in ``func`` and +5.46 ns in ``shift``, and hold slack +7.2 ps at FF in both modes, the least of all corners. Every output met its budget with at least 275.2 ps of setup slack at SS and 41.1 ps of hold slack at FF.
 
-A top that reads the Liberty models instead of the netlist has no reference pin. The same budgets then count from the ``clk`` pin.
+A top that reads the Liberty models instead of the netlist has no reference pin. It counts the same budgets from the rising edge at the block's ``clk`` pin, moved by the block's insertion delay from that pin to the reference register, the late insertion for ``-max`` delays and the early one for ``-min``. In the top's SDC these are port delays with ``-reference_pin`` on the ``clk`` pin of the ``dclf`` instance. The insertion delays are those of the models' ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on ``clk``, with a ``BUFx2_ASAP7_75t_R`` driving the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (run r07)
+     - Insertion to the reference register, late
+     - Insertion, early
+     - Clock slew at the pin
+   * - SS
+     - 472.57 ps
+     - 409.56 ps
+     - 25.65 ps
+   * - FF
+     - 284.99 ps
+     - 248.89 ps
+     - 12.75 ps
 
 .. list-table::
    :header-rows: 1
 
    * - Ports (run r07)
-     - Delay
+     - Delay from the ``clk`` pin
      - SS
      - FF
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``rst_n``, ``scan_en``, ``scan_in``
      - input, max
-     - 1,033.12 ps
-     - 840.51 ps
+     - 1,022.57 ps
+     - 834.99 ps
    * - ``m_axis_tready``
      - input, max
-     - 1,083.12 ps
-     - 890.51 ps
+     - 1,072.57 ps
+     - 884.99 ps
    * - every input
      - input, min
-     - 417.01 ps
-     - 252.99 ps
+     - 409.56 ps
+     - 248.89 ps
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``s_axis_tready``, ``scan_out``
      - output, max
-     - 116.88 ps
-     - 309.49 ps
+     - 127.43 ps
+     - 315.01 ps
    * - every output
      - output, min
-     - -417.01 ps
-     - -252.99 ps
+     - -409.56 ps
+     - -248.89 ps
 
-The ``shift`` mode holds ``scan_en`` at 1. With the kit's sequential Liberty, OpenSTA then passes no clock edge through the ICG cells, and all but 21 registers are unclocked (counted by hand on run r05's database). ``dclf_shift.sdc`` must therefore be read with a copy of the sequential libraries whose ICG clock arcs have no ``when`` condition, which ``make views`` writes to ``build/dclf/views_lib/``. The ``func`` mode reads the kit's libraries unchanged.
+The ``shift`` mode holds ``scan_en`` at 1. With the kit's sequential Liberty, OpenSTA then passes no clock edge through the ICG cells, so every register behind a clock gate is unclocked. ``dclf_shift.sdc`` must therefore be read with a copy of the sequential libraries whose ICG clock arcs have no ``when`` condition, which ``make views`` writes to ``build/dclf/views_lib/``. The ``func`` mode reads the kit's libraries unchanged.
 
 ``make check-views-sdc`` reads each file into a plain OpenROAD session with the kit's Liberty, ``final.v`` and ``final.spef``, and compares the worst setup and hold slack and every port's slack with the project's own constraints, one corner at a time. In run r07 the largest difference was 0.40 ps against a tolerance of 2 ps, which covers the choice of one reference register for both corners. With the hand-off files, setup was +26.22 ps at SS and hold +7.16 ps at FF in ``func``, and setup +5,462.10 ps at SS in ``shift``.
 
 Timing models
 ~~~~~~~~~~~~~
 
-``dclf_slow.lib`` (SS) and ``dclf_fast.lib`` (FF) were written by ``write_timing_model`` from the final database with its SPEF, one corner in each session, in the ``func`` mode. They were written without ``set_driving_cell``, because the tool counts the ports' driving cell, that of ``clk`` included, into every arc. Delay arcs are tables of output load, and setup and hold arcs are single values. The tool leaves out ``set_timing_derate``, so every arc is nominal, and the top must derate the model by 5% as it derates its own cells. Each delay arc has one table, from the late path, which also serves hold.
+Four Liberty models describe the block in the ``func`` mode, a late one (``max``) and an early one (``min``) at each corner: ``dclf_slow_max.lib`` and ``dclf_slow_min.lib`` at SS, ``dclf_fast_max.lib`` and ``dclf_fast_min.lib`` at FF. A top must read them as follows.
 
-``scan_in`` has setup and hold arcs to ``clk`` through the first flip-flop of each chain, and ``scan_out`` has clock-to-output arcs. ``scan_en`` has no arc, because it is a constant in ``func`` mode, so shift timing is given only by ``dclf_shift.sdc`` on the netlist. The unread reserved inputs ``s_axis_tdata[115:123]`` and the constant outputs ``m_axis_tdata[80:97]``, ``m_axis_tdata[126]`` and ``m_axis_tdata[127]`` have no arc either, and ``VDD`` and ``VSS`` appear as plain input pins.
+- Each corner reads its ``max`` model with ``read_liberty -max`` and its ``min`` model with ``read_liberty -min`` (in OpenSTA, ``read_liberty -corner slow -max dclf_slow_max.lib`` and ``read_liberty -corner slow -min dclf_slow_min.lib``). The late model gives setup and every late clock-to-output delay, and the early model gives hold and every early one.
+- Sign-off's derates (5% on cells and nets, 10% on the SRAM macros) are already in every arc, so the top must not derate the block again. After its own derates it sets ``set_timing_derate -cell_delay`` and ``-cell_check``, ``-early`` and ``-late``, to 1.0 on the ``dclf`` instance. The top's derates on its own cells and on the nets to the pins stay. Without that line the top derates the block's clock-to-output arcs a second time, and the outputs come out more pessimistic than the check below allows.
+- Port budgets count from the ``clk`` pin with the insertion delays above (see Constraints and timing views).
 
-``make check-views-liberty`` reads each model and the abstract into a wrapper that instantiates ``dclf`` once, connected by pin name, and compares every port's worst setup and hold slack with flat timing of ``final.v`` and ``final.spef``, both without derates and under the same port conditions (``BUFx2_ASAP7_75t_R`` driver, 10 fF load, the ``func`` port delays). The tolerance is 15 ps, because the model was written with ideal slews at the inputs and at the clock pin, while flat timing sees the driver's slew and a clock root 3 to 12 ps slower (run r05). Hold at the outputs is listed but not held to it.
+``scripts/views_model.tcl`` writes the models from the final database with its SPEF and the hand-off ``func`` constraints, one corner in each session. It drives ``clk`` and the data inputs with ideal ramps and loads the outputs, and reads every port's setup and hold slack for each rising and falling edge. Setup and hold arcs are tables of the clock slew at ``clk`` (10 to 80 ps) and the data pin's slew (5 to 320 ps). Clock-to-output arcs and output transitions are tables of the clock slew and the output load (1 to 80 fF), late in the ``max`` model and early in the ``min`` model. Every arc is moved 2 ps toward pessimism, because without that margin the models came within 1.5 ps of flat timing on either side (run r07). An input pin's capacitance is that of its net inside the block, the larger figure in the ``max`` model and the smaller in the ``min`` model, and an output pin has none.
+
+``scan_in`` has setup and hold arcs to ``clk`` through the first flip-flop of each chain, and ``scan_out`` has clock-to-output arcs. ``scan_en`` has no arc, because it is a constant in ``func`` mode, so shift timing is given only by ``dclf_shift.sdc`` on the netlist. The unread reserved inputs ``s_axis_tdata[115:123]`` and the constant outputs ``m_axis_tdata[80:97]``, ``m_axis_tdata[126]`` and ``m_axis_tdata[127]`` have no arc either. ``VDD`` and ``VSS`` are ``pg_pin`` groups (primary power and primary ground) with a ``voltage_map`` of 0.63 V at SS and 0.77 V at FF, and every signal pin names them as its related power and ground pins.
+
+``make check-views-liberty`` reads both models of each corner and the abstract into a wrapper that instantiates ``dclf`` once, connected by pin name, exactly as the three rules above say, with the hand-off SDC's clock, uncertainty, design-wide derates and port conditions (``BUFx2_ASAP7_75t_R`` on every input, ``clk`` included, and 10 fF on every output). It compares every timed port's worst setup and hold slack with flat timing of ``final.v`` and ``final.spef`` under ``dclf_func.sdc``, that is with sign-off's derates and the budgets counted from the reference register. A port fails when the model's slack is above the flat slack, or more than 20 ps below it.
 
 .. list-table::
    :header-rows: 1
@@ -307,22 +329,22 @@ Timing models
      - FF, model less flat
    * - 131 timed inputs
      - setup
-     - -1.3 to +6.7 ps
-     - -0.2 to +1.9 ps
+     - -3.5 to -2.0 ps
+     - -3.5 to -1.7 ps
    * - 131 timed inputs
      - hold
-     - -5.5 to +4.9 ps
-     - -0.5 to +2.0 ps
+     - -2.3 to -0.9 ps
+     - -2.3 to -1.0 ps
    * - 119 timed outputs
      - setup
-     - +7.7 to +12.2 ps
-     - +3.1 to +7.3 ps
+     - -2.3 to -2.3 ps
+     - -2.4 to -2.4 ps
    * - 119 timed outputs
      - hold
-     - +10.8 to +25.0 ps
-     - +3.2 to +12.3 ps
+     - -1.8 to -1.8 ps
+     - -1.7 to -1.7 ps
 
-A positive figure means that the model is optimistic. Outside the tolerance are the outputs' hold (up to 25.0 ps at SS and 12.3 ps at FF), because one late clock-to-output table serves hold, and, once the top's 5% derate is applied to the model and sign-off's to the flat layout, every input (up to 38.9 ps at SS and 21.6 ps at FF), because the derate does not reach the clock tree and input paths inside the block's setup and hold values. A top that closes a ``dclf`` port with less margin than these figures must be checked with the netlist, the SPEF and the hand-off SDC.
+A negative figure means that the model is pessimistic. The largest pessimism is 3.5 ps at SS and 3.5 ps at FF, so a top that closes a ``dclf`` port on the models loses at most that against flat timing. The check was run at the hand-off SDC's port conditions only, and away from them the models interpolate their tables, which no check compares with flat timing. ``make fault-views-liberty`` moves the early clock-to-output arc of ``m_axis_tvalid`` 5 ps later in ``dclf_slow_min.lib`` and expects the check to fail on that port's hold.
 
 Reset
 -----
@@ -534,11 +556,11 @@ Views
    * - abstract
      - ``dclf.lef``
      - none
-   * - timing model
-     - ``dclf_slow.lib``
+   * - timing models, late and early
+     - ``dclf_slow_max.lib``, ``dclf_slow_min.lib``
      - SS, ``func`` mode
-   * - timing model
-     - ``dclf_fast.lib``
+   * - timing models, late and early
+     - ``dclf_fast_max.lib``, ``dclf_fast_min.lib``
      - FF, ``func`` mode
    * - scan-inserted netlist
      - ``final.v``
@@ -559,9 +581,88 @@ Views
 Abstract
 --------
 
-``dclf.lef`` holds one macro ``dclf`` of class ``BLOCK``, 181.872 by 237.6 um with its origin at (0, 0), written by OpenROAD's abstract writer from the final database. It has 283 pins, the 281 signal pins of the table above and ``VDD`` and ``VSS`` as their M9 straps. Its obstructions cover M1 to M9 and the threshold-voltage implant layers from (0, 0) to (181.872, 236.723), so a strip of 0.877 um along the north edge is left open on every layer. The obstructions on M4 and M5 also cover the signal pins. ``clk`` has USE SIGNAL.
+``dclf.lef`` holds one macro ``dclf`` of class ``BLOCK``, 181.872 by 237.6 um with its origin at (0, 0). ``scripts/views_abstract.tcl`` writes it from the final database. The abstract is written from the database rather than by OpenROAD's abstract writer, because that writer left a strip along the north edge open and drew its obstructions over the signal pins.
 
-``make check-views-abstract`` holds the abstract to the final database and the floorplan settings: its size equals the frozen die, every signal pin lies on the side, layer and place of the floorplan, ``VDD`` (16 shapes) and ``VSS`` (17 shapes) lie on the M9 straps with USE POWER and GROUND, and the obstructions cover the core on M1 to M7 and all 76 straps of the M8 and M9 mesh. It passed on run r07.
+It has 283 pins, the 281 signal pins of the table under Pins, each with the shape that the final database gives it, and ``VDD`` and ``VSS`` as their M9 straps with USE POWER and GROUND. ``clk`` has USE CLOCK and every other signal pin USE SIGNAL.
+
+The obstructions cover the whole outline, from (0, 0) to (181.872, 237.6), on M1 to M9, on V1 to V8 and on the implant layers of the cells in use (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``). Each signal pin is cut out of the obstruction of its own layer only, by a notch that is the pin shape grown by 0.072 um on its three inner sides. The other layers stay covered over the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pins
+     - Pin shape (um)
+     - Notch (um)
+   * - M4
+     - west and east
+     - 0.096 deep, 0.024 wide
+     - 0.168 deep, 0.168 wide
+   * - M5
+     - south
+     - 0.024 wide, 0.096 deep
+     - 0.168 wide, 0.168 deep
+
+The notch is 0.072 um and not the minimum spacing of 0.024 um, because the kit's spacing table asks 0.072 um between a wide shape and any other metal on M4 and M5, and a router spaces its wires from an obstruction as from metal as wide as the obstruction. With the minimum spacing, the wire that enters a pin would be too close to the sides of its own notch. The notch is narrower than the pin pitch (0.288 um on the south edge, 0.720 um on the west and east edges), so no two notches meet.
+
+A notch exposes only metal of the pin's own net, with one exception that stays covered. The constant outputs share the net of the tie cell (see Pins), and in run r07 that net has an M4 wire 0.024 um above ``m_axis_tdata[124]``, inside that pin's notch. The wire and the enclosure of its via are written as two further obstructions inside the notch, so the abstract shows every metal of another net.
+
+``make check-views-abstract`` holds the abstract to the final database and the floorplan settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Holds
+   * - ``abstract_size``
+     - the size equals the frozen die
+   * - ``abstract_pins``
+     - every signal pin lies on the side, layer and place of the floorplan
+   * - ``abstract_supplies``
+     - ``VDD`` (16 shapes) and ``VSS`` (17 shapes) lie on the M9 straps with USE POWER and GROUND
+   * - ``abstract_obstructions``
+     - the obstructions cover the core on M1 to M7 and all 76 straps of the M8 and M9 mesh
+   * - ``abstract_clock``
+     - every port on a clock net of the final database (``clk``) has USE CLOCK
+   * - ``abstract_edges``
+     - the obstructions reach the west, east, south and north edges on M1 to M9, open only in the pin notches
+   * - ``abstract_cuts``
+     - no obstruction lies within 0.072 um of a signal pin on the pin's layer, except over metal of another net
+   * - ``abstract_exposed``
+     - every open part of a layer lies in a pin notch and holds block metal of that pin's net only
+
+All ten items passed on the abstract written from the final database of run r07, with 285 open parts checked against 1,398,380 wire and strap shapes. The fault targets show each item failing on a damaged copy of the abstract.
+
+Keep-out and trial integration
+------------------------------
+
+``make trial-top`` builds a small top in OpenROAD from the views folder and the kit alone, and never rebuilds a flow stage. The top places ``dclf`` at (8.208, 8.640) um in orientation N, on the row grid and on the M4 and M5 tracks, so its origin moves in steps of 0.432 by 2.160 um. Every signal pin of the block, ``clk`` among them, connects through one ``BUFx2_ASAP7_75t_R`` to a top pin facing it on the same edge and layer, and each buffer is placed against the keep-out beside its pin. The rows around the block are filled with taps, endcaps and fillers up to the keep-out. Both passes of the router run on M2 to M7, and the block's own GDS is then merged into the top's layout with the kit's stream-out and checked with the kit's KLayout deck.
+
+The DRC runs on a frame of the merged layout, which is the whole top and a band of the block 5 um deep inside each edge, in 40 tiles of 25 um. Each tile is also checked with the block band alone and with the top alone, and a marker counts against the trial only if it appears in the merged tile and in neither part. The kit's cells give thousands of markers of their own with this deck, and the cut edges of the tiles give more, so an absolute count would measure the kit rather than the integration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r07, trial at a keep-out of 0)
+     - Value
+   * - top die
+     - 198.288 x 254.880 um
+   * - top instances
+     - 250,981, of which 281 buffers and 246,813 fillers
+   * - router markers after detailed routing
+     - 0
+   * - top wire, vias, nets
+     - 2,272 um, 1,768 vias, 562 nets
+   * - top wires, vias or cells inside the outline, beyond the 281 pin shapes
+     - none
+   * - DRC markers, merged frame, block band alone, top alone
+     - 20,795, 15,261, 5,640
+   * - DRC markers in the merged frame and in neither part
+     - 0
+
+The smallest keep-out is therefore 0 um on every edge, so top cells can abut the outline, and top wires only need the spacing from the outline that the router keeps from the abstract's obstructions. No smaller keep-out exists for the abstract, since the obstructions cover M1 from edge to edge. The block's own cells and rails stop at the core, 1.080 um inside the west and east edges and 2.160 um inside the south and north edges. The DRC detects a top wire drawn inside the outline next to block metal (see the fault target of ``trial_drc``).
+
+The trial was run with three threads and took 2,996 s, of which 2,874 s was the DRC. The top's supply rails were not connected to the block's M9 straps, so the trial checks placement, routing and spacing at the outline, not the chip's grid.
 
 Known limitations
 -----------------
@@ -571,4 +672,4 @@ Known limitations
 - The SRAM macros have no memory test of their own and are not on the scan chains.
 - A change of ``scan_en`` is timed in neither mode. It needs about 2.8 ns before the next edge and 22 ps after the last (see Scan).
 - The power and IR drop come from one workload at TT.
-- Only orientation N was built and checked, and no layout around the block was checked for DRC. The sign-off ``drc`` check of run r07 drew 92 of the block's 456 windows.
+- Only orientation N was built and checked, and the trial top places the block in N only. The trial top does not connect the block's supply straps. The sign-off ``drc`` check of run r07 drew 92 of the block's 456 windows.

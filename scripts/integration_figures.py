@@ -1,80 +1,269 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import glob
 import json
 import os
 import re
 import sys
 
-SECTIONS = [
-    "Outline and placement",
-    "Pins",
-    "Supplies and power grid",
-    "Layers",
-    "Clock",
-    "Constraints and timing views",
-    "Timing models",
-    "Streams",
-    "Scan",
-    "Power",
-    "Estimates",
-    "Abstract",
-    "Known limitations",
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+WORDS = {1: "one", 2: "two", 3: "three", 4: "four", 5: "five", 6: "six", 7: "seven", 8: "eight", 9: "nine", 10: "ten"}
+
+
+def row(first, cells):
+    return r"\* - " + first + r"\s*\n" + "".join(r"\s+- (.*)\n" for _ in range(cells))
+
+
+# figures of the integration notes
+# Each row names the section of the notes, the figure, the key under which
+# the readers below store its value, and a pattern whose groups give its
+# value in the notes. Notes and file agree when their words and numbers
+# match in order, units and "and" aside.
+FIGURES = [
+    ("Integration", "placed cells, rounded", "cells_thousands", r"about ([\d,]+) cells"),
+    ("Integration", "SRAM macros", "macro_count_word", r"cells and (\w+) SRAM macros"),
+    ("Outline and placement", "outline and its area", "outline", r"- outline\s*\n\s+- ([\d.]+ x [\d.]+) um \(([\d,]+) um2\)"),
+    ("Outline and placement", "core", "core", r"- ([\d.]+ x [\d.]+) um, [\d.]+ um in from"),
+    ("Outline and placement", "core edges from the outline, west and east, south and north", "core_margins",
+     r"- [\d.]+ x [\d.]+ um, ([\d.]+) um in from the west and east edges and ([\d.]+) um from the south and north"),
+    ("Outline and placement", "core edges, again in the text", "core_margins",
+     r"core, ([\d.]+) um inside the west and east edges and ([\d.]+) um inside the south and north"),
+    ("Outline and placement", "placement grid", "grid", r"outline is ([\d,]+) sites of ([\d.]+) um wide and ([\d,]+) rows of ([\d.]+) um"),
+    ("Outline and placement", "placed cells, cell area, utilization", "cells", r"- ([\d,]+) cells, ([\d,]+) um2, ([\d.]+)% of the core"),
+    ("Outline and placement", "macros by edge", "macro_edges",
+     r"- (\w+) ``fakeram7_256x256`` along the (\w+) edge and (\w+) ``fakeram_256x64`` along the (\w+) edge"),
+    ("Outline and placement", "macro halo free of cells", "macro_halo", r"each with a ([\d.]+) um halo (free of cells)"),
+    ("Pins", "pin shapes, west and east, then south", "pin_shapes",
+     r"west and east pins are ([\d.]+) um deep and ([\d.]+) um wide on (M\d), and the south pins are ([\d.]+) um wide and ([\d.]+) um deep on (M\d)"),
+    ("Pins", "pin centres on the tracks", "pin_tracks", r"at ([\d.]+) um plus a multiple of ([\d.]+) um from the origin"),
+    ("Pins", "buffers driven by clk", "clk_loads", r"``clk`` drives (\w+) buffers"),
+    ("Pins", "reserved inputs", "unread_inputs", r"Bits (\d+) to (\d+) of ``s_axis_tdata`` are reserved"),
+    ("Pins", "tied outputs", "tied_outputs", r"Bits (\d+) to (\d+), (\d+) and (\d+) of ``m_axis_tdata`` are constant and tied low by (\w+) tie cell"),
+    ("Supplies and power grid", "VDD straps", "straps_VDD", row("``VDD``", 4)),
+    ("Supplies and power grid", "VSS straps", "straps_VSS", row("``VSS``", 4)),
+    ("Supplies and power grid", "supply at SS, TT and FF", "supplies", r"The supply is ([\d.]+) V at SS, ([\d.]+) V at TT and ([\d.]+) V at FF"),
+] + [
+    ("Supplies and power grid", f"grid on {layers}", "grid_" + layers.replace(", ", "_"), r"\* - " + layers + r"\s*\n\s+- .*\n\s+- ([\d.]+)\n\s+- ([\d.]+)")
+    for layers in ["M1, M2", "M5", "M6", "M7", "M8", "M9"]
+] + [
+    ("Layers", "signal and clock layers", "route_layers", r"Signals route on (M\d) to (M\d) and clocks on (M\d) to (M\d)"),
+    ("Layers", "grid layers", "grid_layers", r"grid takes (M\d), (M\d) and (M\d) to (M\d)"),
+    ("Layers", "signal wire on M2 to M7", "wire", r"signal wire was ([\d,]+) um on M2, ([\d,]+) um on M3, ([\d,]+) um on M4, ([\d,]+) um on M5, ([\d,]+) um on M6 and ([\d,]+) um on M7"),
+    ("Layers", "signal wire on M8 and M9", "wire_top", r"with (none) on M8 or M9"),
+    ("Layers", "abstract layers", "obstruction_layers", r"The abstract covers (M\d) to (M\d) over the whole outline"),
+    ("Clock", "least SRAM clock lead at FF", "sram_lead", r"at least ([\d.]+) ps at FF in run r07"),
+    ("Clock", "clock table, SS", "clock_SS", row(r"SS, 0\.63 V, 100 C", 5)),
+    ("Clock", "clock table, TT", "clock_TT", row(r"TT, 0\.70 V, 25 C", 5)),
+    ("Clock", "clock table, FF", "clock_FF", row(r"FF, 0\.77 V, 0 C", 5)),
+    ("Clock", "register clock pins", "register_pins", r"rising edge at the ([\d,]+) register clock pins"),
+    ("Clock", "port register offset limit", "port_offset_limit", r"holds to ([\d.]+) ps \((\d+)% of the period\)"),
+    ("Clock", "mean register arrival in sign-off, SS, TT and FF", "signoff_means", r"measured on its own extraction as ([\d.]+) ps at SS, ([\d.]+) ps at TT and ([\d.]+) ps at FF"),
+    ("Clock", "flow's mean below sign-off's, most and where", "mean_offset", r"puts it up to ([\d.]+) ps lower at (\w+)"),
+    ("Clock", "worst clock-pin slew at TT, register, clock gate, macro", "clock_slews",
+     r"slew at TT was ([\d.]+) ps at a register, ([\d.]+) ps at a clock gate and ([\d.]+) ps at a macro"),
+    ("Constraints and timing views", "units, first line", "sdc_units", r"first line sets the units to (\w+) and (\w+)"),
+    ("Constraints and timing views", "uncertainty, setup and hold", "sdc_uncertainty", r"with ([\d.]+) ps setup and ([\d.]+) ps hold uncertainty"),
+    ("Constraints and timing views", "derates, cells and nets, then macros", "sdc_derates", r"by ([\d.]+)% early and late and the SRAM macros by ([\d.]+)%"),
+    ("Constraints and timing views", "input driver and output load", "sdc_drive", r"drive every input with a ``(\w+)`` and load every output with ([\d.]+) fF"),
+    ("Constraints and timing views", "reference pin", "reference_pin", r"\(``(\S+)`` in run r07\)"),
+    ("Constraints and timing views", "reference arrivals at SS", "reference_SS", row("SS", 3)),
+    ("Constraints and timing views", "reference arrivals at FF", "reference_FF", row("FF", 3)),
+    ("Constraints and timing views", "budget, input stream", "budget_stream_in", row(r"``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``", 2)),
+    ("Constraints and timing views", "budget, s_axis_tready", "budget_s_axis_tready", row(r"``s_axis_tready``", 2)),
+    ("Constraints and timing views", "budget, output stream", "budget_stream_out", row(r"``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``", 2)),
+    ("Constraints and timing views", "budget, m_axis_tready", "budget_m_axis_tready", row(r"``m_axis_tready``", 2)),
+    ("Constraints and timing views", "budget, rst_n and scan_in", "budget_south_in", row(r"``rst_n``, ``scan_in``", 2)),
+    ("Constraints and timing views", "budget, scan_out", "budget_scan_out", row(r"``scan_out``", 2)),
+    ("Constraints and timing views", "period and scan_en of each mode", "mode_periods",
+     r"``func``, ([\d,]+) ps period, ``scan_en`` held at (\d)\n\s+- ``shift``, ([\d,]+) ps period, ``scan_en`` held at (\d)"),
+    ("Constraints and timing views", "func budgets of the chip", "chip_share", r"therefore has ([\d,]+) ps from the clock edge .* and ([\d,]+) ps from an output pin"),
+    ("Constraints and timing views", "func share of the block", "block_share", r"which is ([\d,]+) ps from an input pin to its first register and ([\d,]+) ps from its last register"),
+    ("Constraints and timing views", "shift budget of the tester", "shift_budget", r"the tester has ([\d.]+) ns on every port"),
+    ("Constraints and timing views", "sign-off setup at SS, func and shift", "signoff_setup", r"setup slack was ([-+\d.]+) ps at SS in ``func`` and ([-+\d.]+) ns in ``shift``"),
+    ("Constraints and timing views", "sign-off hold at FF, both modes, least of all corners", "signoff_hold", r"hold slack ([-+\d.]+) ps at FF in (both modes), the (least of all corners)"),
+    ("Constraints and timing views", "least output setup at SS and hold at FF", "output_slacks", r"with at least ([\d.]+) ps of setup slack at SS and ([\d.]+) ps of hold slack at FF"),
+    ("Constraints and timing views", "insertion to the reference register at SS", "insertion_SS",
+     r"Insertion to the reference register, late\s*\n(?:.*\n)*?\s+\* - SS\s*\n\s+- (.*)\n\s+- (.*)\n\s+- (.*)\n"),
+    ("Constraints and timing views", "insertion to the reference register at FF", "insertion_FF",
+     r"Insertion to the reference register, late\s*\n(?:.*\n)*?\s+\* - FF\s*\n\s+- (.*)\n\s+- (.*)\n\s+- (.*)\n"),
+    ("Constraints and timing views", "model-side input max, stream and south inputs", "model_input_max", row(r"``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``rst_n``, ``scan_en``, ``scan_in``", 3)),
+    ("Constraints and timing views", "model-side input max, m_axis_tready", "model_tready_max", row(r"``m_axis_tready``\s*\n\s+- input, max", 2)),
+    ("Constraints and timing views", "model-side input min", "model_input_min", row("every input", 3)),
+    ("Constraints and timing views", "model-side output max", "model_output_max", row(r"``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``s_axis_tready``, ``scan_out``", 3)),
+    ("Constraints and timing views", "model-side output min", "model_output_min", row("every output", 3)),
+    ("Constraints and timing views", "check-views-sdc largest difference and tolerance", "views_sdc_difference", r"largest difference was ([\d.]+) ps against a tolerance of ([\d.]+) ps"),
+    ("Constraints and timing views", "check-views-sdc hand-off slacks", "views_sdc_slacks",
+     r"setup was ([-+\d.,]+) ps at SS and hold ([-+\d.,]+) ps at FF in ``func``, and setup ([-+\d.,]+) ps at SS in ``shift``"),
+    ("Timing models", "guard on every arc", "liberty_guard", r"Every arc is moved ([\d.]+) ps toward pessimism"),
+    ("Timing models", "difference without the guard", "liberty_unguarded", r"came within ([\d.]+) ps of flat timing on either side"),
+    ("Timing models", "model supplies at SS and FF", "liberty_voltages", r"``voltage_map`` of ([\d.]+) V at SS and ([\d.]+) V at FF"),
+    ("Timing models", "allowed pessimism", "liberty_pessimism_limit", r"or more than ([\d.]+) ps below it"),
+    ("Timing models", "inputs, setup, model less flat", "liberty_input_setup", row(r"(\d+) timed inputs\s*\n\s+- setup", 2)),
+    ("Timing models", "inputs, hold, model less flat", "liberty_input_hold", row(r"(\d+) timed inputs\s*\n\s+- hold", 2)),
+    ("Timing models", "outputs, setup, model less flat", "liberty_output_setup", row(r"(\d+) timed outputs\s*\n\s+- setup", 2)),
+    ("Timing models", "outputs, hold, model less flat", "liberty_output_hold", row(r"(\d+) timed outputs\s*\n\s+- hold", 2)),
+    ("Timing models", "largest pessimism at SS and FF", "liberty_largest", r"The largest pessimism is ([\d.]+) ps at SS and ([\d.]+) ps at FF"),
+    ("Streams", "bench cycles per position, 8x8 and 64x64", "bench", r"measured ([\d.]+) cycle per position on 8x8 varblocks and ([\d.]+) cycles per position on 64x64"),
+    ("Scan", "flip-flops on the chains", "flops", r"all ([\d,]+) are on (\w+) chains"),
+    ("Scan", "SDFHx1_ASAP7_75t_R and the others", "flop_cells", r"In run r07, ([\d,]+) are ``SDFHx1_ASAP7_75t_R``, and repair resized or swapped to LVT the other ([\d,]+)"),
+    ("Scan", "lockup latches", "lockup_latches", r"and have (no) lockup latches"),
+] + [
+    ("Scan", f"chain {chain}", f"chain_{chain}", row(str(chain), 4)) for chain in range(8)
+] + [
+    ("Scan", "shift clock", "shift_clock", r"``clk`` runs at (\d+) MHz"),
+    ("Scan", "clock gates", "clock_gates", r"the (\d+) clock gates \(``(\w+)``\)"),
+    ("Scan", "shifts for a load or unload", "shifts", r"takes ([\d,]+) shifts"),
+    ("Scan", "capture period", "capture_period", r"timed by the ``func`` mode at ([\d.]+) ns"),
+    ("Scan", "scan_en loads", "scan_enable_loads", r"reaches ([\d,]+) ``SE`` pins, (\d+) clock gates and the (\w+) SRAM enables"),
+    ("Scan", "scan_en change at SS, to the farthest clock gate and its setup miss", "scan_enable_setup", r"took ([\d,.]+) ps at SS and missed setup by ([\d,.]+) ps"),
+    ("Scan", "scan_en change at FF, hold miss", "scan_enable_hold", r"missed hold by ([\d.]+) ps at FF"),
+    ("Scan", "scan_en change window", "scan_enable_window", r"at least (\d+) ps after one edge and at least ([\d.]+) ns before the next"),
+    ("Scan", "shortest cycle of a scan_en change", "scan_enable_cycle", r"must be at least ([\d.]+) ns long, and a change between two cycles of ([\d.]+) ns fails"),
+    ("Scan", "shift cycle, budget and what is left", "scan_enable_shift", r"In a (\d+) ns shift cycle the ``shift`` budget of (\d+) ns leaves ([\d.]+) ns"),
+    ("Scan", "least hold slack at FF and where", "hold_link", r"least hold slack at FF \(([-+\d.]+) ps, run r07\) is on (a chain link)"),
+    ("Scan description", "scan shift simulation", "scan_shift_sim", r"passed \((\d+) of (\d+) items\)"),
+    ("Power", "workload", "workload", r"\(([\d.]+) us of the bench's ``workload`` test at (\d+) MHz, ([\d,]+) nJ\)"),
+    ("Power", "clock network", "power_clock", row("clock network", 1)),
+    ("Power", "sequential cells", "power_sequential", row("sequential cells", 1)),
+    ("Power", "combinational cells", "power_combinational", row("combinational cells", 1)),
+    ("Power", "cells, internal, switching, leakage and sum", "power_cells",
+     r"\(internal ([\d.]+), switching ([\d.]+), leakage ([\d.]+)\)\s*\n\s+- ([\d.]+)"),
+    ("Power", "SRAM macros, Liberty, each and in all", "power_macro_liberty", r"Liberty power \(about ([\d.]+) each\)\s*\n\s+- ([\d.]+)"),
+    ("Power", "SRAM macros, the specification's stated power", "power_macro_stated",
+     r"\((\d+) mW for each 256x64 and (\d+) mW for each 256x256 macro\)\s*\n\s+- ([\d.]+)"),
+    ("Power", "total", "power_total", row("total", 1)),
+    ("Power", "leakage in all and the macros'", "leakage", r"Leakage is ([\d.]+) mW in all, of which ([\d.]+) mW is the macros'"),
+    ("Power", "Liberty power of the macros, again", "power_macro_liberty_total", r"by up to the ([\d.]+) mW of Liberty power"),
+    ("Power", "static IR drop, VDD and VSS", "ir_drop", r"was ([\d.]+) mV \(([\d.]+)%\) on ``VDD`` and ([\d.]+) mV \(([\d.]+)%\) on ``VSS``"),
+    ("Power", "worst IR drop instance", "ir_worst", r"both worst at ``(\S+)``"),
+    ("Power", "IR drop limit", "ir_limit", r"the specification's ([\d.]+)% of ([\d.]+) V \(([\d.]+) mV\)"),
+    ("Power", "supplies ideal at the straps", "ir_straps", r"ideal at all (\d+) ``VDD`` and (\d+) ``VSS`` (M\d) straps"),
+    ("Estimates", "SRAM derate", "macro_derate", r"which timing derates by (\d+)%"),
+    ("Estimates", "least hold slack at SS on a macro path", "macro_hold", r"from a macro in run r07 is ([-+\d.]+) ps"),
+    ("Estimates", "macro input hold", "macro_input_hold", r"the (\d+) ps macro input hold"),
+    ("Abstract", "abstract class and size", "abstract_size", r"class ``(\w+)``, ([\d.]+) by ([\d.]+) um with its origin at \((\d+), (\d+)\)"),
+    ("Abstract", "abstract pins", "abstract_pins", r"It has (\d+) pins, the (\d+) signal pins"),
+    ("Abstract", "obstructions", "obstructions", r"Its obstructions cover (M\d) to (M\d) and the threshold-voltage implant layers from \((\d+), (\d+)\) to \(([\d.]+), ([\d.]+)\)"),
+    ("Abstract", "open strip along the north edge", "open_strip", r"a strip of ([\d.]+) um along the north edge"),
+    ("Abstract", "supply shapes", "abstract_supplies", r"``VDD`` \((\d+) shapes\) and ``VSS`` \((\d+) shapes\)"),
+    ("Abstract", "straps of the M8 and M9 mesh", "mesh_straps", r"all (\d+) straps of the M8 and M9 mesh"),
+    ("Abstract", "check-views-abstract", "abstract_check", r"It (passed) on run r07"),
+    ("Known limitations", "drc windows drawn", "drc_windows", r"drew (\d+) of the block's (\d+) windows"),
+    ("Known limitations", "scan_en change window, again", "scan_enable_window_again", r"about ([\d.]+) ns before the next edge and (\d+) ps after the last"),
 ]
 
-CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+PIN_ROWS = [
+    ["s_axis_tdata"], ["s_axis_tlast", "s_axis_tvalid"], ["s_axis_tready"],
+    ["m_axis_tdata"], ["m_axis_tlast", "m_axis_tvalid"], ["m_axis_tready"],
+    ["scan_in"], ["scan_en"], ["rst_n"], ["clk"], ["scan_out"],
+]
+
+for names in PIN_ROWS:
+    label = ", ".join(f"``{name}``" if name not in ("s_axis_tdata", "m_axis_tdata", "scan_in", "scan_out") else f"``{name}[0]``" for name in names)
+    if names[0] in ("s_axis_tdata", "m_axis_tdata"):
+        label += " to ``[127]``"
+    elif names[0] in ("scan_in", "scan_out"):
+        label += " to ``[7]``"
+    FIGURES.append(("Pins", f"pins {', '.join(names)}", "pins_" + "_".join(names), row(re.escape(label), 4)))
+
+SECTION_ORDER = {}
+for index, figure in enumerate(FIGURES):
+    SECTION_ORDER.setdefault(figure[0], index)
+FIGURES.sort(key=lambda figure: SECTION_ORDER[figure[0]])
 
 
-class Figures:
+# comparison
+
+UNITS = {"ps", "ns", "um", "um2", "mv", "mw", "v", "mhz", "us", "nj"}
+TOKEN = re.compile(r"[A-Za-z_][\w\[\]\.:/]*|[-+]?\d[\d,]*(?:\.\d+)?")
+
+
+def tokens(text):
+    found = []
+    for token in TOKEN.findall(text or ""):
+        if token[0].isdigit() or token[0] in "+-":
+            found.append(float(token.replace(",", "").rstrip(".")))
+        elif token.lower() not in UNITS and token != "and":
+            found.append(token.lower())
+    return found
+
+
+class Store:
     def __init__(self, roots):
-        self.roots = roots
-        self.lines = collections.defaultdict(list)
-        self.missing = []
+        self.roots = [os.path.abspath(root) for root in roots]
+        self.values = {}
+        self.why = {}
 
     def where(self, path):
         path = os.path.abspath(path)
         best = None
         for root in self.roots:
-            root = os.path.abspath(root)
             if path.startswith(root + os.sep):
                 relative = os.path.relpath(path, root)
                 if best is None or len(relative) < len(best):
                     best = relative
         return best or path
 
-    def add(self, section, text, source):
-        if isinstance(source, (list, tuple)):
-            source = ", ".join(self.where(item) for item in source)
-        else:
-            source = self.where(source)
-        self.lines[section].append(f"{section}: {text} ({source})")
+    def put(self, key, value, *sources):
+        self.values[key] = (value, ", ".join(self.where(source) for source in sources))
 
-    def lost(self, section, figure, looked):
-        line = f"NOT FOUND: {figure} ({looked})"
-        self.lines[section].append(line)
-        self.missing.append(line)
+    def miss(self, key, why):
+        self.why.setdefault(key, why)
 
-    def report(self):
-        for section in SECTIONS:
-            if not self.lines[section]:
-                continue
-            print(section)
-            for line in self.lines[section]:
-                print("  " + line)
+
+def sections(path):
+    lines = read(path).splitlines()
+    found = collections.OrderedDict()
+    title = None
+    for index, line in enumerate(lines):
+        following = lines[index + 1] if index + 1 < len(lines) else ""
+        if line.strip() and re.fullmatch(r"([=\-~^])\1{2,}", following.strip()) and len(following.strip()) >= len(line.strip()):
+            title = line.strip()
+            found[title] = []
+            continue
+        if title is not None and not re.fullmatch(r"([=\-~^])\1{2,}", line.strip()):
+            found[title].append(line)
+    return {name: "\n".join(body) + "\n" for name, body in found.items()}
+
+
+def report(store, notes_path):
+    notes = sections(notes_path)
+    passed = 0
+    failed = []
+    current = None
+    for section, label, key, pattern in FIGURES:
+        if section != current:
             print()
-        count = sum(len(lines) for lines in self.lines.values())
-        print(f"{count - len(self.missing)} figures found, {len(self.missing)} not found")
-        for line in self.missing:
-            print(line)
+            print(section)
+            current = section
+        match = re.search(pattern, notes.get(section, ""))
+        in_notes = " / ".join(group for group in match.groups() if group is not None).strip() if match else None
+        value, source = store.values.get(key, (None, None))
+        if in_notes is None:
+            verdict = "not in the notes"
+        elif value is None:
+            verdict = "not found in the files"
+        elif tokens(in_notes) != tokens(value):
+            verdict = "notes and file differ"
+        else:
+            verdict = None
+        where = source if value is not None else store.why.get(key, "no file read gives it")
+        line = f"{'FAIL' if verdict else 'PASS'} {key}: {label}, notes [{in_notes if in_notes is not None else '-'}], file [{value if value is not None else '-'}], {where}"
+        if verdict:
+            line += f", {verdict}"
+            failed.append(f"{line} ({section})")
+        else:
+            passed += 1
+        print(line)
+    print()
+    print(f"{passed} passed, {len(failed)} failed")
+    for line in failed:
+        print(line)
+    return 1 if failed or not passed else 0
 
 
 def number(value, digits=1):
     return f"{value:,.{digits}f}"
-
-
-def signed(value, digits=1):
-    return f"{value:+,.{digits}f}"
 
 
 def read(path):
@@ -87,6 +276,10 @@ def first(*paths):
         if path and os.path.isfile(path):
             return path
     return None
+
+
+def word(count):
+    return WORDS.get(count, str(count))
 
 
 # sign-off report and its checks
@@ -110,327 +303,255 @@ def signoff_figures(out, signoff):
     try:
         path, figures, items, notes = load_report(signoff)
     except (OSError, ValueError) as error:
-        out.lost("Outline and placement", "every sign-off figure", f"report.json in {signoff}: {error}")
+        for key in ["outline", "core", "cells", "wire", "signoff_means", "signoff_setup", "signoff_hold", "bench"]:
+            out.miss(key, f"report.json in {signoff}: {error}")
         return None
 
-    def figure(section, key, label, unit, scale=1.0, digits=1):
-        if key in figures and figures[key] is not None:
-            value = figures[key] * scale
-            out.add(section, f"{label} {number(value, digits)} {unit}".rstrip(), path)
-            return value
-        out.lost(section, label, f"figure {key} in report.json")
-        return None
+    def have(*keys):
+        return all(figures.get(key) is not None for key in keys)
 
-    section = "Outline and placement"
-    width = figures.get("die_width_um")
-    height = figures.get("die_height_um")
-    if width and height:
-        out.add(section, f"outline {width:.3f} x {height:.3f} um, {number(figures.get('die_area_um2', width * height), 0)} um2", path)
+    if have("die_width_um", "die_height_um"):
+        width, height = figures["die_width_um"], figures["die_height_um"]
+        out.put("outline", f"{width:.3f} x {height:.3f} / {number(figures.get('die_area_um2', width * height), 0)}", path)
+    if have("core_width_um", "core_height_um"):
+        out.put("core", f"{figures['core_width_um']:.3f} x {figures['core_height_um']:.3f}", path)
+    if have("placed_cells", "cell_area_um2", "utilisation_pct"):
+        out.put("cells", f"{figures['placed_cells']:,.0f} / {figures['cell_area_um2']:,.0f} / {figures['utilisation_pct']:.1f}", path)
+        out.put("cells_thousands", f"{round(figures['placed_cells'], -3):,.0f}", path)
+
+    layers = ["M2", "M3", "M4", "M5", "M6", "M7"]
+    if have(*(f"wire_length_{layer}_um" for layer in layers)):
+        out.put("wire", " / ".join(f"{figures[f'wire_length_{layer}_um']:,.0f}" for layer in layers), path)
+    if have("wire_length_M8_um", "wire_length_M9_um"):
+        top = figures["wire_length_M8_um"] + figures["wire_length_M9_um"]
+        out.put("wire_top", "none" if top == 0 else f"{figures['wire_length_M8_um']:,.0f} / {figures['wire_length_M9_um']:,.0f}", path)
+
+    means = [f"clock_arrival_clk_func_{corner}_ns" for corner in ["SS", "TT", "FF"]]
+    if have(*means):
+        out.put("signoff_means", " / ".join(f"{figures[key] * 1000:.1f}" for key in means), path)
+
+    if have("setup_slack_func_SS_ns", "setup_slack_shift_SS_ns"):
+        out.put("signoff_setup", f"{figures['setup_slack_func_SS_ns'] * 1000:+.1f} / {figures['setup_slack_shift_SS_ns']:+.2f}", path)
+    holds = {key: value for key, value in figures.items() if re.match(r"hold_slack_(func|shift)_(SS|TT|FF)_ns$", key) and value is not None}
+    if "hold_slack_func_FF_ns" in holds and "hold_slack_shift_FF_ns" in holds:
+        func = f"{holds['hold_slack_func_FF_ns'] * 1000:+.1f}"
+        shift = f"{holds['hold_slack_shift_FF_ns'] * 1000:+.1f}"
+        both = "both modes" if func == shift else f"func, shift {shift}"
+        least = "least of all corners" if min(holds.values()) == min(holds["hold_slack_func_FF_ns"], holds["hold_slack_shift_FF_ns"]) else "not the least"
+        out.put("signoff_hold", f"{func} / {both} / {least}", path)
+
+    setup = re.match(r"([-\d.eE+]+) ns", items.get("slack/output_setup/func/SS", ""))
+    hold = re.match(r"([-\d.eE+]+) ns", items.get("slack/output_hold/func/FF", ""))
+    if setup and hold:
+        out.put("output_slacks", f"{float(setup.group(1)) * 1000:.1f} / {float(hold.group(1)) * 1000:.1f}", path)
     else:
-        out.lost(section, "outline", "die_width_um and die_height_um in report.json")
-    core_width = figures.get("core_width_um")
-    core_height = figures.get("core_height_um")
-    if core_width and core_height:
-        out.add(section, f"core {core_width:.3f} x {core_height:.3f} um", path)
+        out.miss("output_slacks", "check items slack/output_setup/func/SS and slack/output_hold/func/FF in report.json")
+
+    if have("bench_cycles_per_position_8x8", "bench_cycles_per_position_64x64"):
+        out.put("bench", f"{figures['bench_cycles_per_position_8x8']:.1f} / {figures['bench_cycles_per_position_64x64']:.1f}", path)
+
+    match = re.match(r"([-\d.eE+]+) ns .*?, (\S+) to (\S+)", items.get("slack/hold/func/FF", ""))
+    if match:
+        kind = "a chain link" if match.group(3).endswith("/SI") else "a data pin"
+        out.put("hold_link", f"{float(match.group(1)) * 1000:+.1f} / {kind}", path)
     else:
-        out.lost(section, "core", "core_width_um and core_height_um in report.json")
-    figure(section, "placed_cells", "placed cells", "", digits=0)
-    figure(section, "cell_area_um2", "cell area", "um2", digits=0)
-    figure(section, "utilisation_pct", "utilization of the core with taps and macros", "%", digits=1)
+        out.miss("hold_link", "check item slack/hold/func/FF in report.json")
 
-    section = "Layers"
-    used = []
-    for layer in ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]:
-        key = f"wire_length_{layer}_um"
-        if key in figures:
-            out.add(section, f"signal wire on {layer} {number(figures[key], 0)} um", path)
-            if figures[key] > 0:
-                used.append(layer)
-        else:
-            out.lost(section, f"signal wire on {layer}", f"{key} in report.json")
-    if used:
-        out.add(section, f"layers carrying signal wire {', '.join(used)}", path)
-    figure(section, "wire_length_um", "signal wire in all", "um", digits=0)
-    figure(section, "vias", "vias", "", digits=0)
-
-    section = "Clock"
-    for corner in ["SS", "TT", "FF"]:
-        figure(section, f"clock_arrival_clk_func_{corner}_ns", f"{corner} mean register arrival in sign-off", "ps", 1000.0, 1)
-
-    section = "Constraints and timing views"
-    figure(section, "setup_slack_func_SS_ns", "sign-off setup slack at SS in func", "ps", 1000.0, 1)
-    figure(section, "setup_slack_shift_SS_ns", "sign-off setup slack at SS in shift", "ns", 1.0, 2)
-    figure(section, "hold_slack_func_FF_ns", "sign-off hold slack at FF in func", "ps", 1000.0, 1)
-    figure(section, "hold_slack_shift_FF_ns", "sign-off hold slack at FF in shift", "ps", 1000.0, 1)
-    worst = None
-    for mode in ["func", "shift"]:
-        for corner in ["SS", "TT", "FF"]:
-            value = figures.get(f"hold_slack_{mode}_{corner}_ns")
-            if value is not None and (worst is None or value < worst[0]):
-                worst = (value, mode, corner)
-    if worst:
-        out.add(section, f"sign-off hold slack, worst of every mode and corner {signed(worst[0] * 1000)} ps ({worst[1]}, {worst[2]})", path)
-    for key, label in [("slack/output_setup/func/SS", "least output setup slack at SS in func"),
-                       ("slack/output_hold/func/FF", "least output hold slack at FF in func")]:
-        match = re.match(r"([-\d.eE+]+) ns .*?, (.*)$", items.get(key, ""))
-        if match:
-            out.add(section, f"{label} {signed(float(match.group(1)) * 1000)} ps, {match.group(2)}", path)
-        else:
-            out.lost(section, label, f"check item {key} in report.json")
-
-    section = "Streams"
-    figure(section, "bench_cycles_per_position_8x8", "bench cycles per position on 8x8 varblocks", "", digits=1)
-    figure(section, "bench_cycles_per_position_64x64", "bench cycles per position on 64x64 varblocks", "", digits=1)
-
-    section = "Scan"
-    for corner in ["FF"]:
-        key = f"slack/hold/func/{corner}"
-        match = re.match(r"([-\d.eE+]+) ns .*?, (\S+) to (\S+)", items.get(key, ""))
-        if match:
-            end = match.group(3)
-            kind = "a scan input (SI)" if end.endswith("/SI") else "a data pin"
-            out.add(section, f"least hold slack at {corner} {signed(float(match.group(1)) * 1000)} ps, {match.group(2)} to {end}, which ends at {kind}", path)
-        else:
-            out.lost(section, f"least hold slack at {corner} and its path", f"check item {key} in report.json")
-
-    section = "Known limitations"
-    found = False
     for note in notes.get("drc", []):
         match = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
         if match:
-            out.add(section, f"sign-off drc windows drawn {match.group(1)} of {match.group(2)}", path)
-            found = True
-    if not found:
-        out.lost(section, "drc windows drawn", "note of the drc check in report.json")
-
+            out.put("drc_windows", f"{match.group(1)} / {match.group(2)}", path)
+    out.miss("drc_windows", "note of the drc check in report.json")
     return path, figures, items, notes
 
 
 def power_figures(out, signoff, report, repository):
-    section = "Power"
     if report is None:
-        out.lost(section, "power by part", "report.json")
         return
     path, figures, items, notes = report
     workload = figures.get("workload_ns")
     energy = figures.get("workload_energy_nj")
     period = figures.get("period_ns")
-    if workload and energy:
-        out.add(section, f"workload {workload / 1000:.1f} us, {number(energy, 0)} nJ", path)
-    else:
-        out.lost(section, "workload length and energy", "workload_ns and workload_energy_nj in report.json")
-    if period:
-        out.add(section, f"workload clock {1000 / period:.0f} MHz", path)
-    parts = {}
-    for key, label in [("clock_power_mw", "clock network"), ("sequential_power_mw", "sequential cells"),
-                       ("combinational_power_mw", "combinational cells"), ("power_mw", "total"),
-                       ("internal_power_mw", "internal, cells and macros' Liberty"),
-                       ("switching_power_mw", "switching, cells and macros' Liberty"),
-                       ("leakage_power_mw", "leakage, cells and macros' Liberty"),
-                       ("macro_power_mw", "macros, Liberty and the specification's stated power")]:
-        if key in figures:
-            parts[key] = figures[key]
-            out.add(section, f"{label} {figures[key]:.2f} mW", path)
-        else:
-            out.lost(section, label, f"{key} in report.json")
+    if workload and energy and period:
+        out.put("workload", f"{workload / 1000:.1f} / {1000 / period:.0f} / {number(energy, 0)}", path)
+    parts = {key: figures[key] for key in ["clock_power_mw", "sequential_power_mw", "combinational_power_mw", "power_mw",
+                                           "internal_power_mw", "switching_power_mw", "leakage_power_mw", "macro_power_mw"] if key in figures}
+    for key, name in [("clock_power_mw", "power_clock"), ("sequential_power_mw", "power_sequential"),
+                      ("combinational_power_mw", "power_combinational"), ("power_mw", "power_total")]:
+        if key in parts:
+            out.put(name, f"{parts[key]:.2f}", path)
 
     table = os.path.join(signoff, "power", "instances.tsv")
     macros = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
-    cells = [0.0, 0.0, 0.0]
     try:
         with open(table) as handle:
             header = handle.readline().rstrip("\n").split("\t")
             column = {name: index for index, name in enumerate(header)}
             for line in handle:
-                row = line.rstrip("\n").split("\t")
-                values = [float(row[column[name]]) * 1000 for name in ("internal_w", "switching_w", "leakage_w")]
-                cell = row[column["cell"]]
-                if re.search(r"_ASAP7_75t_(R|L|SL)$", cell):
-                    for index in range(3):
-                        cells[index] += values[index]
-                else:
-                    entry = macros[cell]
+                row_fields = line.rstrip("\n").split("\t")
+                cell_name = row_fields[column["cell"]]
+                if not re.search(r"_ASAP7_75t_(R|L|SL)$", cell_name):
+                    entry = macros[cell_name]
                     entry[0] += 1
-                    for index in range(3):
-                        entry[index + 1] += values[index]
+                    for index, name in enumerate(("internal_w", "switching_w", "leakage_w")):
+                        entry[index + 1] += float(row_fields[column[name]]) * 1000
     except (OSError, KeyError, ValueError, IndexError) as error:
-        out.lost(section, "macros' own Liberty power", f"per-instance power in {table}: {error}")
+        for key in ["power_cells", "power_macro_liberty", "power_macro_stated", "leakage", "power_macro_liberty_total"]:
+            out.miss(key, f"per-instance power in {table}: {error}")
         return
-
     if not macros:
-        out.lost(section, "macros' own Liberty power", f"macro rows in {table}")
+        out.miss("power_macro_liberty", f"macro rows in {table}")
         return
-    liberty = sum(sum(entry[1:]) for entry in macros.values())
     count = sum(entry[0] for entry in macros.values())
-    for cell, entry in sorted(macros.items()):
-        out.add(section, f"{cell} Liberty power {sum(entry[1:]):.2f} mW for {entry[0]} (internal {entry[1]:.2f}, switching {entry[2]:.3f}, leakage {entry[3]:.3f})", table)
-    out.add(section, f"SRAM macros, Liberty power {liberty:.2f} mW, about {liberty / count:.2f} each", table)
-    macro_internal = sum(entry[1] for entry in macros.values())
-    macro_switching = sum(entry[2] for entry in macros.values())
-    macro_leakage = sum(entry[3] for entry in macros.values())
-    out.add(section, f"cells from the instance table: internal {cells[0]:.2f}, switching {cells[1]:.2f}, leakage {cells[2]:.2f}, sum {sum(cells):.2f} mW", table)
-    if all(key in parts for key in ("internal_power_mw", "switching_power_mw", "leakage_power_mw")):
-        internal = parts["internal_power_mw"] - macro_internal
-        switching = parts["switching_power_mw"] - macro_switching
-        leakage = parts["leakage_power_mw"] - macro_leakage
-        out.add(section, f"cells, internal {parts['internal_power_mw']:.2f} - {macro_internal:.2f} = {internal:.2f} mW, "
-                f"switching {parts['switching_power_mw']:.3f} - {macro_switching:.3f} = {switching:.2f} mW, "
-                f"leakage {parts['leakage_power_mw']:.3f} - {macro_leakage:.3f} = {leakage:.2f} mW, sum {internal + switching + leakage:.2f} mW", [path, table])
-        out.add(section, f"leakage {parts['leakage_power_mw']:.2f} mW in all, of which the macros' {macro_leakage:.2f} mW", [path, table])
-    if all(key in parts for key in ("clock_power_mw", "sequential_power_mw", "combinational_power_mw")):
+    liberty = sum(sum(entry[1:]) for entry in macros.values())
+    internal, switching, leakage = (sum(entry[index] for entry in macros.values()) for index in (1, 2, 3))
+    out.put("power_macro_liberty", f"{liberty / count:.2f} / {liberty:.2f}", table)
+    out.put("power_macro_liberty_total", f"{liberty:.2f}", table)
+    if all(key in parts for key in ("internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw")):
         total = parts["clock_power_mw"] + parts["sequential_power_mw"] + parts["combinational_power_mw"]
-        out.add(section, f"cells, clock {parts['clock_power_mw']:.2f} + sequential {parts['sequential_power_mw']:.2f} + combinational {parts['combinational_power_mw']:.2f} = {total:.2f} mW", path)
+        out.put("power_cells", f"{parts['internal_power_mw'] - internal:.2f} / {parts['switching_power_mw'] - switching:.2f} / "
+                f"{parts['leakage_power_mw'] - leakage:.2f} / {total:.2f}", path, table)
+        out.put("leakage", f"{parts['leakage_power_mw']:.2f} / {leakage:.2f}", path, table)
     if "macro_power_mw" in parts:
-        stated = parts["macro_power_mw"] - liberty
-        out.add(section, f"SRAM macros, the specification's stated power {parts['macro_power_mw']:.2f} - {liberty:.2f} = {stated:.2f} mW", [path, table])
         limits = os.path.join(repository, "signoff", "dclf.limits.toml")
         try:
             import tomllib
-            stated_mw = tomllib.load(open(limits, "rb")).get("power", {}).get("macro_mw", {})
-            terms = [f"{entry[0]} x {stated_mw[cell]:g}" for cell, entry in sorted(macros.items()) if cell in stated_mw]
-            product = sum(entry[0] * stated_mw[cell] for cell, entry in macros.items() if cell in stated_mw)
-            if terms:
-                out.add(section, f"the specification's stated power per macro, {' + '.join(terms)} = {product:.2f} mW", limits)
-        except (OSError, ImportError, ValueError, KeyError):
-            pass
-        if "power_mw" in parts and all(key in parts for key in ("internal_power_mw", "switching_power_mw", "leakage_power_mw")):
-            total = parts["internal_power_mw"] + parts["switching_power_mw"] + parts["leakage_power_mw"] + stated
-            out.add(section, f"total, internal + switching + leakage + stated = {total:.2f} mW against {parts['power_mw']:.2f} mW", path)
+            stated_mw = tomllib.load(open(limits, "rb"))["power"]["macro_mw"]
+            out.put("power_macro_stated", f"{stated_mw['fakeram_256x64']:g} / {stated_mw['fakeram7_256x256']:g} / {parts['macro_power_mw'] - liberty:.2f}", limits, path, table)
+        except (OSError, ImportError, ValueError, KeyError) as error:
+            out.miss("power_macro_stated", f"stated macro power in {limits}: {error}")
 
-    supply_v = None
+    supply = None
     log = os.path.join(signoff, "ir", "VDD.log")
     if os.path.isfile(log):
-        supply = re.search(r"Supply voltage\s*:\s*([\d.eE+-]+)", read(log))
-        supply_v = float(supply.group(1)) if supply else None
+        match = re.search(r"Supply voltage\s*:\s*([\d.eE+-]+)", read(log))
+        supply = float(match.group(1)) if match else None
+    drops = {}
     for net in ["VDD", "VSS"]:
-        match = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([-\d.]+), ([-\d.]+)\)", items.get(f"ir/drop/{net}", ""))
+        match = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+)", items.get(f"ir/drop/{net}", ""))
         if match:
-            text = f"static IR drop on {net} {match.group(3)} mV ({float(match.group(1)):.2f}%), worst at {match.group(4)} ({match.group(5)}, {match.group(6)})"
-            if supply_v:
-                text += f", limit {match.group(2)}% of {supply_v:.2f} V = {float(match.group(2)) * supply_v * 10:.1f} mV"
-            else:
-                text += f", limit {match.group(2)}%"
-            out.add(section, text, [path, log] if supply_v else path)
+            drops[net] = match.groups()
+    if len(drops) == 2:
+        out.put("ir_drop", " / ".join(f"{float(drops[net][2]):.2f} / {float(drops[net][0]):.2f}" for net in ["VDD", "VSS"]), path)
+        places = {drops[net][3] for net in drops}
+        out.put("ir_worst", places.pop() if len(places) == 1 else " and ".join(drops[net][3] for net in ["VDD", "VSS"]), path)
+        if supply:
+            limit = float(drops["VDD"][1])
+            out.put("ir_limit", f"{limit:g} / {supply:g} / {limit * supply * 10:.0f}", path, log)
         else:
-            out.lost(section, f"IR drop on {net} and its worst instance", f"check item ir/drop/{net} in report.json")
-        log = os.path.join(signoff, "ir", f"{net}.log")
-        if os.path.isfile(log):
-            text = read(log)
-            drop = re.search(r"Worstcase IR drop:\s*([\d.eE+-]+)", text)
-            supply = re.search(r"Supply voltage\s*:\s*([\d.eE+-]+)", text)
-            if drop:
-                out.add(section, f"worst-case IR drop on {net} in the solver's log {float(drop.group(1)) * 1000:.2f} mV", log)
-            if supply and net == "VDD":
-                out.add("Supplies and power grid", f"supply in the IR analysis (TT) {float(supply.group(1)):.2f} V", log)
+            out.miss("ir_limit", f"supply voltage in {log}")
+    else:
+        out.miss("ir_drop", "check items ir/drop/VDD and ir/drop/VSS in report.json")
     for note in notes.get("ir", []):
         match = re.search(r"VDD over its (\d+) pin shapes on (\S+); VSS over its (\d+) pin shapes", note)
         if match:
-            out.add(section, f"IR analysis supplies ideal at {match.group(1)} VDD and {match.group(3)} VSS straps on {match.group(2)}", path)
+            out.put("ir_straps", f"{match.group(1)} / {match.group(3)} / {match.group(2)}", path)
             break
+    out.miss("ir_straps", "note of the ir check in report.json")
+    return supply, log
+
+
+def supply_voltages(out, views_dir, supply):
+    found = {}
+    for name, corner in [("dclf_slow_max.lib", "SS"), ("dclf_fast_max.lib", "FF")]:
+        library = os.path.join(views_dir, name)
+        match = re.search(r"nom_voltage\s*:\s*([\d.]+)", read(library)) if os.path.isfile(library) else None
+        if match:
+            found[corner] = (float(match.group(1)), library)
+    if supply and "SS" in found and "FF" in found:
+        out.put("supplies", f"{found['SS'][0]:.2f} / {supply[0]:.2f} / {found['FF'][0]:.2f}", found["SS"][1], supply[1], found["FF"][1])
     else:
-        out.lost(section, "supply straps taken as ideal in the IR analysis", "note of the ir check in report.json")
+        out.miss("supplies", "nom_voltage of dclf_slow_max.lib and dclf_fast_max.lib and the supply of the IR analysis")
 
 
-# the flow's own reports and logs
+# the flow's own reports
 
-def clock_report(out, build):
-    section = "Clock"
+def clock_report(out, build, figures):
     path = os.path.join(build, "reports", "final_clock.txt")
     if not os.path.isfile(path):
-        out.lost(section, "clock table, per corner", f"{path}, written by the flow's clock report")
+        for key in ["clock_SS", "clock_TT", "clock_FF", "register_pins", "clock_slews"]:
+            out.miss(key, f"{path}, written by the flow's clock report")
         return
     text = read(path)
     header = re.search(r"(\d+) registers, (\d+) on port paths", text)
     if header:
-        out.add(section, f"register clock pins {int(header.group(1)):,}, of which {header.group(2)} on port paths", path)
-    else:
-        out.lost(section, "register clock pins", f"header line of {path}")
-    rows = 0
+        out.put("register_pins", f"{int(header.group(1)):,}", path)
+    means = {}
     for line in text.splitlines():
         fields = line.split()
         if len(fields) == 6 and fields[0] in CORNERS:
             corner = CORNERS[fields[0]]
-            earliest, latest, mean, skew, offset = (float(value) for value in fields[1:])
-            out.add(section, f"{corner} earliest register {earliest:.1f} ps, latest {latest:.1f} ps, mean {mean:.1f} ps, skew {skew:.1f} ps, port registers off the mean {offset:.1f} ps", path)
-            rows += 1
-    if rows != 3:
-        out.lost(section, "clock table rows for SS, TT and FF", f"rows slow, typical and fast in {path}")
+            values = [float(value) for value in fields[1:]]
+            means[corner] = values[2]
+            out.put(f"clock_{corner}", " / ".join(f"{value:.1f}" for value in values), path)
     limit = re.search(r"port offset limit ([\d.]+) ps", text)
-    if limit:
-        out.add(section, f"port register offset limit {limit.group(1)} ps", path)
-    for kind, label in [("registers", "register"), ("clock gates", "clock gate"), ("macros", "macro")]:
+    if limit and figures and figures.get("period_ns"):
+        out.put("port_offset_limit", f"{float(limit.group(1)):.1f} / {float(limit.group(1)) / (figures['period_ns'] * 10):.0f}", path)
+    if figures and means:
+        offsets = {corner: figures[f"clock_arrival_clk_func_{corner}_ns"] * 1000 - mean for corner, mean in means.items()
+                   if figures.get(f"clock_arrival_clk_func_{corner}_ns") is not None}
+        if offsets:
+            corner = max(offsets, key=offsets.get)
+            out.put("mean_offset", f"{offsets[corner]:.0f} / {corner}", path)
+    slews = []
+    for kind in ["registers", "clock gates", "macros"]:
         match = re.search(rf"^{kind}\s+(\d+) pins\s+worst\s+([\d.]+) ps at (\S+)", text, re.M)
         if match:
-            out.add(section, f"worst clock-pin slew at TT at a {label} {match.group(2)} ps at {match.group(3)} ({match.group(1)} pins)", path)
-        elif kind != "macros":
-            out.lost(section, f"worst clock-pin slew at TT at a {label}", f"line '{kind} ... worst' in {path}")
+            slews.append(f"{float(match.group(2)):.1f}")
+    if len(slews) == 3:
+        out.put("clock_slews", " / ".join(slews), path)
+    else:
+        out.miss("clock_slews", f"lines 'registers', 'clock gates' and 'macros ... worst' in {path}")
 
 
-# check-final, check-floorplan and scan-shift-sim print to standard output
-# only, so their lines are taken from a saved make log: the ones given, else
-# any make*.log beside the build folder, as a clean run keeps it there.
-def own_check_logs(build, views_root, given):
-    found = sorted(glob.glob(os.path.join(build, "logs", "*.log")))
-    found += sorted(glob.glob(os.path.join(views_root, "logs", "*.log")))
-    if given:
-        found += given
-    else:
-        parent = os.path.dirname(os.path.dirname(os.path.abspath(build)))
-        found += sorted(glob.glob(os.path.join(parent, "make*.log")))
-    return [path for path in dict.fromkeys(found) if os.path.isfile(path)]
+# own checks
+# make check-floorplan, check-final and scan-shift-sim write their output to
+# the reports folder, named after the database they read.
+def own_check_reports(out, build, repository, scan):
+    reports = os.path.join(build, "reports")
+    floorplan = first(os.path.join(reports, "check_floorplan_final.txt"))
+    if floorplan:
+        text = read(floorplan)
+        match = re.search(r"^PASS macro_halo: (\d+) cells within ([\d.]+) um of a macro", text, re.M)
+        if match:
+            out.put("macro_halo", f"{float(match.group(2)):g} / " + ("free of cells" if match.group(1) == "0" else f"{match.group(1)} cells inside"), floorplan)
+        match = re.search(r"^PASS routing_layers: signal layers (M\d)-(M\d) in the flow settings and (M\d)-(M\d) in the database", text, re.M)
+        settings = os.path.join(repository, "flow", "settings.tcl")
+        clocks = re.search(r"^set clock_layers (M\d)-(M\d)", read(settings), re.M)
+        if match and clocks and match.group(1, 2) == match.group(3, 4):
+            out.put("route_layers", f"{match.group(3)} / {match.group(4)} / {clocks.group(1)} / {clocks.group(2)}", floorplan, settings)
+        match = re.search(r"^PASS scan_enable: (\d+) of (\d+) scan flops and clock gates take scan_en", text, re.M)
+        if match and scan:
+            flops, gates, enables, source = scan
+            if int(match.group(1)) == flops + gates:
+                out.put("scan_enable_loads", f"{flops:,} / {gates} / {word(enables)}", floorplan, source)
+            else:
+                out.put("scan_enable_loads", f"{match.group(1)} of {flops:,} flops and {gates} gates", floorplan, source)
+    for key in ["macro_halo", "route_layers", "scan_enable_loads"]:
+        out.miss(key, f"PASS lines of {os.path.join(reports, 'check_floorplan_final.txt')}, written by make check-floorplan PLACED_ODB=final.odb")
 
+    final = first(os.path.join(reports, "check_final.txt"))
+    if final:
+        match = re.search(r"^PASS sram_lead: \d+ macros, least lead \S+ ([\d.]+) ps at FF", read(final), re.M)
+        if match:
+            out.put("sram_lead", f"{float(match.group(1)):.1f}", final)
+    out.miss("sram_lead", f"PASS sram_lead in {os.path.join(reports, 'check_final.txt')}, written by make check-final")
 
-def last_match(paths, pattern):
-    best = None
-    for path in paths:
-        try:
-            text = read(path)
-        except OSError:
-            continue
-        matches = list(re.finditer(pattern, text, re.M))
-        if matches:
-            stamp = os.path.getmtime(path)
-            if best is None or stamp >= best[0]:
-                best = (stamp, path, matches[-1], text)
-    return best
+    shift = first(os.path.join(reports, "scan_shift_sim_final.txt"))
+    if shift:
+        match = re.search(r"^(\d+) passed, (\d+) failed", read(shift), re.M)
+        if match:
+            passed, failed = int(match.group(1)), int(match.group(2))
+            out.put("scan_shift_sim", f"{passed} / {passed + failed}", shift)
+    out.miss("scan_shift_sim", f"count line of {os.path.join(reports, 'scan_shift_sim_final.txt')}, written by make scan-shift-sim PLACED_ODB=final.odb")
 
-
-def final_check(out, logs, build):
-    looked = "output of make check-final (scripts/check_final.tcl prints to standard output only); give it with --make-log"
-    hit = last_match(logs, r"^(PASS|FAIL) sram_lead: (\d+) macros, least lead (\S+) ([\d.]+) ps at FF")
-    if hit:
-        _, path, match, _ = hit
-        out.add("Clock", f"SRAM clock lead at FF, least {match.group(4)} ps at {match.group(3)} ({match.group(2)} macros, {match.group(1)})", path)
-    else:
-        out.lost("Clock", "least SRAM clock lead at FF", looked)
-    hit = last_match(logs, r"^(PASS|FAIL) macro_halo: (\d+) cells within ([\d.]+) um of a macro")
-    if hit:
-        _, path, match, _ = hit
-        out.add("Outline and placement", f"macro halo {match.group(3)} um, {match.group(2)} cells inside it ({match.group(1)})", path)
-    else:
-        out.lost("Outline and placement", "macro halo free of cells", "output of make check-floorplan, line macro_halo")
-    hit = last_match(logs, r"^(PASS|FAIL) scan_enable: (\d+) of (\d+) scan flops and clock gates take scan_en")
-    if hit:
-        _, path, match, _ = hit
-        out.add("Scan", f"scan flops and clock gates on scan_en {match.group(2)} of {match.group(3)} ({match.group(1)})", path)
-    else:
-        out.lost("Scan", "SE pins and clock-gate test enables reached by scan_en", "output of make check-floorplan, line scan_enable")
-    hit = last_match(logs, r"scan_shift_sim\.tcl [^\n]*\n((?:.*\n)*?)(\d+) passed, (\d+) failed")
-    if hit:
-        _, path, match, _ = hit
-        passed, failed = int(match.group(2)), int(match.group(3))
-        out.add("Scan", f"scan shift simulation {passed} of {passed + failed} items passed", path)
-    else:
-        out.lost("Scan", "scan shift simulation items passed", "output of make scan-shift-sim")
-    out.lost("Scan", "scan shift simulation run time", "scripts/scan_shift_sim.tcl prints no run time")
-    hit = last_match(logs, r"^(PASS|FAIL) abstract\S*:.*$")
-    if hit:
-        _, path, _, text = hit
-        lines = re.findall(r"^(?:PASS|FAIL) abstract\S*:.*$", text, re.M)
-        failed = [line for line in lines if line.startswith("FAIL")]
-        out.add("Abstract", f"check-views-abstract {len(lines) - len(failed)} of {len(lines)} items passed", path)
-    else:
-        out.lost("Abstract", "check-views-abstract result", "output of make check-views-abstract, in logs/views_all.log under make signoff")
+    log = os.path.join(build, "logs", "views_all.log")
+    if os.path.isfile(log):
+        lines = re.findall(r"^(?:PASS|FAIL) abstract\S*:.*$", read(log), re.M)
+        if lines:
+            failed = [line for line in lines if line.startswith("FAIL")]
+            out.put("abstract_check", "passed" if not failed else f"{len(failed)} of {len(lines)} failed", log)
+    out.miss("abstract_check", f"PASS and FAIL abstract lines in {log}")
 
 
 # layout files
@@ -488,56 +609,75 @@ def pitch(centres):
 def layout_figures(out, build, die):
     path = os.path.join(build, "final.def")
     if not os.path.isfile(path):
-        out.lost("Outline and placement", "core offsets, placement grid and macros", f"{path}")
-        out.lost("Supplies and power grid", "power grid layers, widths and pitches", f"{path}")
+        for key in ["core_margins", "grid", "macro_edges", "grid_layers"]:
+            out.miss(key, path)
         return
     rows, macros, grid = parse_def(path)
     unit = 1000.0
-    section = "Outline and placement"
     if rows and die:
         width, height = die
-        west = min(row[0] for row in rows) / unit
-        south = min(row[1] for row in rows) / unit
-        east_edge = max(row[0] + row[2] * row[3] for row in rows) / unit
-        heights = sorted({row[1] for row in rows})
+        west = min(row_entry[0] for row_entry in rows) / unit
+        south = min(row_entry[1] for row_entry in rows) / unit
+        east = width - max(row_entry[0] + row_entry[2] * row_entry[3] for row_entry in rows) / unit
+        heights = sorted({row_entry[1] for row_entry in rows})
         row_height = pitch(heights) / unit
-        north_edge = heights[-1] / unit + row_height
-        site = collections.Counter(row[3] for row in rows).most_common(1)[0][0] / unit
-        out.add(section, f"core edges from the outline, west {west:.3f}, east {width - east_edge:.3f}, south {south:.3f}, north {height - north_edge:.3f} um", path)
-        out.add(section, f"placement grid, outline of {width / site:,.0f} sites of {site:.3f} um and {height / row_height:,.0f} rows of {row_height:.3f} um", path)
-    else:
-        out.lost(section, "core edges and placement grid", f"ROW lines of {path}")
+        north = height - (heights[-1] / unit + row_height)
+        site = collections.Counter(row_entry[3] for row_entry in rows).most_common(1)[0][0] / unit
+        if abs(west - east) < 0.0005 and abs(south - north) < 0.0005:
+            out.put("core_margins", f"{west:.3f} / {south:.3f}", path)
+        else:
+            out.put("core_margins", f"west {west:.3f}, east {east:.3f} / south {south:.3f}, north {north:.3f}", path)
+        out.put("grid", f"{width / site:,.0f} / {site:.3f} / {height / row_height:,.0f} / {row_height:.3f}", path)
     if macros and die:
         edges = collections.Counter()
         for _, master, _, y in macros:
             edges[(master, "north" if y / unit > die[1] / 2 else "south")] += 1
-        for (master, edge), count in sorted(edges.items()):
-            out.add(section, f"macros, {count} {master} along the {edge} edge", path)
-        out.add(section, f"macros in all {len(macros)}", path)
-    else:
-        out.lost(section, "macros and their edges", f"macro components of {path}")
+        big = [(edge, count) for (master, edge), count in edges.items() if master == "fakeram7_256x256"]
+        small = [(edge, count) for (master, edge), count in edges.items() if master == "fakeram_256x64"]
+        if len(big) == 1 and len(small) == 1:
+            out.put("macro_edges", f"{word(big[0][1])} / {big[0][0]} / {word(small[0][1])} / {small[0][0]}", path)
+        else:
+            out.put("macro_edges", ", ".join(f"{count} {master} {edge}" for (master, edge), count in sorted(edges.items())), path)
+        out.put("macro_count_word", word(len(macros)), path)
 
-    section = "Supplies and power grid"
     if not grid:
-        out.lost(section, "power grid layers, widths and pitches", f"SPECIALNETS of {path}")
+        out.miss("grid_layers", f"SPECIALNETS of {path}")
         return
     layers = sorted({layer for _, layer in grid}, key=lambda name: int(name[1:]) if name[1:].isdigit() else 99)
+    runs = []
     for layer in layers:
-        texts = []
+        if runs and int(layer[1:]) == int(runs[-1][-1][1:]) + 1:
+            runs[-1].append(layer)
+        else:
+            runs.append([layer])
+    parts = []
+    for run in runs:
+        parts += run if len(run) < 3 else [run[0], run[-1]]
+    out.put("grid_layers", " / ".join(parts), path)
+
+    def describe(layer):
+        found = []
         for net in ["VDD", "VSS"]:
             entry = grid.get((net, layer))
             if not entry:
-                continue
+                return None
             direction = "vertical" if len(entry["vertical"]) > len(entry["horizontal"]) else "horizontal"
-            centres = entry[direction]
-            step = pitch(centres)
-            widths = "/".join(f"{width / unit:g}" for width in sorted(entry["widths"]))
-            step_text = f"pitch {step / unit:g}" if step else "one position"
-            texts.append(f"{net} {direction} {len(centres)} positions, width {widths} um, {step_text} um")
-        out.add(section, f"grid on {layer}, " + "; ".join(texts), path)
-    out.add("Layers", f"grid layers {', '.join(layers)}", path)
+            step = pitch(entry[direction])
+            found.append((direction, tuple(sorted(entry["widths"])), step))
+        if found[0] != found[1] or len(found[0][1]) != 1:
+            return None
+        return found[0][0], found[0][1][0] / unit, found[0][2] / unit
+
+    for layers_of_row, key in [(["M1", "M2"], "grid_M1_M2"), (["M5"], "grid_M5"), (["M6"], "grid_M6"), (["M7"], "grid_M7"), (["M8"], "grid_M8"), (["M9"], "grid_M9")]:
+        described = {describe(layer) for layer in layers_of_row}
+        if len(described) == 1 and None not in described:
+            direction, width_um, step_um = described.pop()
+            digits = 3 if width_um < 1 else 1
+            out.put(key, f"{width_um:.{digits}f} / {step_um:g}", path)
+        else:
+            out.miss(key, f"one width and pitch for VDD and VSS on {'/'.join(layers_of_row)} in {path}")
     straps = sum(len(grid[key]["vertical"] | grid[key]["horizontal"]) for key in grid if key[1] in ("M8", "M9"))
-    out.add("Abstract", f"straps of the M8 and M9 mesh {straps}", path)
+    out.put("mesh_straps", f"{straps}", path)
 
 
 def parse_lef(path):
@@ -549,6 +689,7 @@ def parse_lef(path):
     for match in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
         name, body = match.groups()
         use = re.search(r"USE (\w+)", body)
+        direction = re.search(r"DIRECTION (\w+)", body)
         shapes = []
         layer = None
         for line in body.splitlines():
@@ -558,7 +699,7 @@ def parse_lef(path):
             rect = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
             if rect:
                 shapes.append((layer, *(float(value) for value in rect.groups())))
-        pins[name] = {"use": use.group(1) if use else "", "shapes": shapes}
+        pins[name] = {"use": use.group(1) if use else "", "direction": direction.group(1) if direction else "", "shapes": shapes}
     obstructions = collections.defaultdict(list)
     block = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", text, re.M | re.S)
     if block:
@@ -584,13 +725,11 @@ def bus_key(name):
     return (match.group(1), int(match.group(2))) if match else (name, None)
 
 
-def pin_figures(out, views_dir, lef):
-    path = os.path.join(views_dir, "dclf.lef")
-    section = "Pins"
+def pin_figures(out, path, lef):
     width, height = lef["size"]
     signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     placed = {}
-    sizes = collections.Counter()
+    sizes = collections.defaultdict(set)
     on_track = 0
     for name, pin in signals.items():
         if len(pin["shapes"]) != 1:
@@ -605,39 +744,50 @@ def pin_figures(out, views_dir, lef):
         else:
             edge = "north"
         along = (y1 + y2) / 2 if edge in ("west", "east") else (x1 + x2) / 2
-        placed[name] = (edge, layer, along)
-        sizes[(edge, layer, round(x2 - x1, 3), round(y2 - y1, 3))] += 1
+        placed[name] = (edge, layer, along, pin["direction"])
+        sizes[edge].add((layer, round(x2 - x1, 3), round(y2 - y1, 3)))
         if abs(((along - 0.012) / 0.048) - round((along - 0.012) / 0.048)) < 1e-3:
             on_track += 1
-    for (edge, layer, dx, dy), count in sorted(sizes.items()):
-        out.add(section, f"{count} {edge} pins on {layer}, {dx:.3f} um in x by {dy:.3f} um in y", path)
-    out.add(section, f"pin centres at 0.012 um plus a multiple of 0.048 um, {on_track} of {len(placed)}", path)
+    if len(placed) == len(signals):
+        out.put("pin_tracks", "0.012 / 0.048" if on_track == len(placed) else f"{len(placed) - on_track} of {len(placed)} off the tracks", path)
+    if all(len(sizes[edge]) == 1 for edge in ("west", "east", "south")) and sizes["west"] == sizes["east"]:
+        side_layer, side_x, side_y = next(iter(sizes["west"]))
+        south_layer, south_x, south_y = next(iter(sizes["south"]))
+        out.put("pin_shapes", f"{side_x:.3f} / {side_y:.3f} / {side_layer} / {south_x:.3f} / {south_y:.3f} / {south_layer}", path)
+    else:
+        out.miss("pin_shapes", f"one pin shape on each edge in {path}")
 
-    groups = collections.OrderedDict()
-    for name in sorted(placed, key=lambda item: (placed[item][0], placed[item][2])):
-        base, bit = bus_key(name)
-        groups.setdefault(base if bit is not None else name, []).append((bit, name))
-    for base, members in groups.items():
-        edge, layer, _ = placed[members[0][1]]
-        if members[0][0] is None:
-            out.add(section, f"{base} {edge} {layer} centre {placed[base][2]:.3f} um", path)
+    directions = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
+    for names in PIN_ROWS:
+        key = "pins_" + "_".join(names)
+        members = []
+        for name in names:
+            bits = sorted((bus_key(pin)[1], pin) for pin in placed if bus_key(pin)[0] == name and bus_key(pin)[1] is not None)
+            members.append(bits if bits else [(None, name)] if name in placed else [])
+        if not all(members):
+            out.miss(key, f"pins {', '.join(names)} in {path}")
             continue
-        members.sort()
-        centres = [placed[name][2] for _, name in members]
-        steps = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
-        direction = "south" if edge in ("west", "east") else "west"
-        order = f"bit 0 at the {direction} end" if centres == sorted(centres) else "bits not in order along the edge"
+        facts = {placed[pin][3] for bits in members for _, pin in bits}, {placed[pin][0] for bits in members for _, pin in bits}, {placed[pin][1] for bits in members for _, pin in bits}
+        if any(len(fact) != 1 for fact in facts):
+            out.put(key, f"mixed directions, edges or layers: {facts}", path)
+            continue
+        direction, edge, layer = (next(iter(fact)) for fact in facts)
         axis = "y" if edge in ("west", "east") else "x"
-        apart = " or ".join(f"{step:.3f}" for step in steps)
-        out.add(section, f"{base}[{members[0][0]}] to [{members[-1][0]}] {edge} {layer} {axis} = {centres[0]:.3f} to {centres[-1]:.3f} um, {apart} apart, {order}", path)
-    out.add(section, f"signal pins {len(signals)}", path)
+        if members[0][0][0] is None:
+            centres = ", ".join(f"{placed[bits[0][1]][2]:.3f}" for bits in members)
+        else:
+            centres_list = [placed[pin][2] for _, pin in members[0]]
+            steps = sorted({round(b - a, 3) for a, b in zip(centres_list, centres_list[1:])})
+            order = "" if centres_list == sorted(centres_list) else ", bits not in order"
+            centres = f"{centres_list[0]:.3f} to {centres_list[-1]:.3f}, {' or '.join(f'{step:.3f}' for step in steps)} apart{order}"
+        out.put(key, f"{directions.get(direction, direction)} / {edge} / {layer} / {axis} = {centres}", path)
 
 
 def port_loads(out, signoff):
-    section = "Pins"
     path = os.path.join(signoff, "timing", "func", "SS", "sta.tsv")
     if not os.path.isfile(path):
-        out.lost(section, "buffers at the pins, reserved inputs, tied outputs", f"port rows of {path}")
+        for key in ["clk_loads", "unread_inputs", "tied_outputs"]:
+            out.miss(key, f"port rows of {path}")
         return None
     ports = {}
     macro_pins = set()
@@ -648,61 +798,42 @@ def port_loads(out, signoff):
                 ports[fields[1]] = (fields[2], fields[6:])
             elif line.startswith("macro_pin\t"):
                 macro_pins.add(line.rstrip("\n").split("\t")[1])
-    if not ports:
-        out.lost(section, "buffers at the pins", f"port rows of {path}")
-        return macro_pins
-    drivers = collections.Counter()
     unread = []
     tied = collections.defaultdict(list)
     for name, (direction, loads) in ports.items():
         if direction == "input":
             if not loads:
                 unread.append(name)
-            drivers[(len(loads), all(load.startswith("buffer ") for load in loads))] += 1
-            if len(loads) > 1:
-                out.add(section, f"{name} drives {len(loads)} cells: {', '.join(load.split()[1] for load in loads)}", path)
+            if name == "clk" and all(load.startswith("buffer ") for load in loads):
+                out.put("clk_loads", word(len(loads)), path)
         elif loads and loads[0].startswith("logic "):
             tied[loads[0].split()[1].split("/")[0]].append(name)
-    one = drivers.get((1, True), 0)
-    out.add(section, f"inputs that drive exactly one buffer {one} of {sum(drivers.values())}", path)
-    if unread:
-        out.add(section, f"inputs that connect to nothing {len(unread)}: {compress(unread)}", path)
-    for cell, names in tied.items():
-        out.add(section, f"outputs tied by one cell ({cell}) {len(names)}: {compress(names)}", path)
+    bits = sorted(bus_key(name)[1] for name in unread if bus_key(name)[0] == "s_axis_tdata")
+    if bits and bits == list(range(bits[0], bits[-1] + 1)) and len(bits) == len(unread):
+        out.put("unread_inputs", f"{bits[0]} / {bits[-1]}", path)
+    else:
+        out.put("unread_inputs", ", ".join(sorted(unread)) or "none", path)
+    if len(tied) == 1:
+        names = next(iter(tied.values()))
+        bits = sorted(bus_key(name)[1] for name in names if bus_key(name)[0] == "m_axis_tdata")
+        runs = []
+        for bit in bits:
+            if runs and bit == runs[-1][-1] + 1:
+                runs[-1].append(bit)
+            else:
+                runs.append([bit])
+        text = " / ".join(f"{run[0]} / {run[-1]}" if len(run) > 2 else " / ".join(str(bit) for bit in run) for run in runs)
+        out.put("tied_outputs", f"{text} / one", path)
+    else:
+        out.miss("tied_outputs", f"outputs tied by one cell in {path}, found {len(tied)} cells")
     return macro_pins
 
 
-def compress(names):
-    buses = collections.defaultdict(list)
-    plain = []
-    for name in names:
-        base, bit = bus_key(name)
-        if bit is None:
-            plain.append(name)
-        else:
-            buses[base].append(bit)
-    parts = []
-    for base, bits in sorted(buses.items()):
-        bits.sort()
-        runs = []
-        start = previous = bits[0]
-        for bit in bits[1:]:
-            if bit != previous + 1:
-                runs.append((start, previous))
-                start = bit
-            previous = bit
-        runs.append((start, previous))
-        parts.append(base + "[" + ", ".join(f"{a}:{b}" if a != b else f"{a}" for a, b in runs) + "]")
-    return ", ".join(parts + sorted(plain))
-
-
-def supply_figures(out, views_dir, lef):
-    path = os.path.join(views_dir, "dclf.lef")
-    section = "Supplies and power grid"
+def supply_figures(out, path, lef):
     for net in ["VDD", "VSS"]:
         pin = lef["pins"].get(net)
         if not pin or not pin["shapes"]:
-            out.lost(section, f"{net} straps", f"PIN {net} in {path}")
+            out.miss(f"straps_{net}", f"PIN {net} in {path}")
             continue
         layers = sorted({shape[0] for shape in pin["shapes"]})
         centres = sorted((shape[1] + shape[3]) / 2 for shape in pin["shapes"])
@@ -710,50 +841,33 @@ def supply_figures(out, views_dir, lef):
         low = min(shape[2] for shape in pin["shapes"])
         high = max(shape[4] for shape in pin["shapes"])
         steps = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
-        out.add(section, f"{net} {len(centres)} straps on {'/'.join(layers)}, {'/'.join(f'{w:g}' for w in widths)} um wide, "
-                f"centres x = {centres[0]:.2f} to {centres[-1]:.2f} every {'/'.join(f'{s:g}' for s in steps)} um, y = {low:.3f} to {high:.3f} um, USE {pin['use']}", path)
+        out.put(f"straps_{net}", f"{len(centres)} on {'/'.join(layers)} / {'/'.join(f'{w:g}' for w in widths)} um / "
+                f"{centres[0]:.2f} to {centres[-1]:.2f}, every {'/'.join(f'{s:g}' for s in steps)} / {low:.3f} to {high:.3f}", path)
+    out.put("abstract_supplies", " / ".join(str(len(lef["pins"].get(net, {}).get("shapes", []))) for net in ["VDD", "VSS"]), path)
 
 
-def model_voltages(out, views_dir):
-    section = "Supplies and power grid"
-    for name, corner in [("dclf_slow.lib", "SS"), ("dclf_fast.lib", "FF")]:
-        library = os.path.join(views_dir, name)
-        match = re.search(r"nom_voltage\s*:\s*([\d.]+)", read(library)) if os.path.isfile(library) else None
-        if match:
-            out.add(section, f"supply at {corner} {float(match.group(1)):.2f} V", library)
-        else:
-            out.lost(section, f"supply at {corner}", f"nom_voltage in {library}")
-
-
-def abstract_figures(out, views_dir, lef):
-    path = os.path.join(views_dir, "dclf.lef")
-    section = "Abstract"
+def abstract_figures(out, path, lef):
     width, height = lef["size"]
-    out.add(section, f"macro class {lef['class']}, {width:g} x {height:g} um, origin ({lef['origin'][0]:g}, {lef['origin'][1]:g})", path)
+    out.put("abstract_size", f"{lef['class']} / {width:g} / {height:g} / {lef['origin'][0]:g} / {lef['origin'][1]:g}", path)
     signals = [name for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
-    out.add(section, f"pins {len(lef['pins'])}, of which {len(signals)} signal pins", path)
-    for net in ["VDD", "VSS"]:
-        if net in lef["pins"]:
-            out.add(section, f"{net} shapes {len(lef['pins'][net]['shapes'])}, USE {lef['pins'][net]['use']}", path)
+    out.put("abstract_pins", f"{len(lef['pins'])} / {len(signals)}", path)
     extents = collections.defaultdict(list)
     for layer, rects in lef["obstructions"].items():
         box = (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
         extents[box].append(layer)
-    if not extents:
-        out.lost(section, "obstruction extent", f"OBS in {path}")
-    for box, layers in extents.items():
-        metals = sorted((layer for layer in layers if re.match(r"M\d+$", layer)), key=lambda name: int(name[1:]))
-        others = [layer for layer in layers if layer not in metals]
-        names = (f"{metals[0]} to {metals[-1]}" if metals else "") + (f" and {', '.join(others)}" if others else "")
-        out.add(section, f"obstructions on {names} from ({box[0]:g}, {box[1]:g}) to ({box[2]:g}, {box[3]:g}), open strip along the north edge {height - box[3]:.3f} um", path)
-    covered = 0
-    for name in signals:
-        layer, x1, y1, x2, y2 = lef["pins"][name]["shapes"][0]
-        for rect in lef["obstructions"].get(layer, []):
-            if rect[0] <= x1 and rect[1] <= y1 and x2 <= rect[2] and y2 <= rect[3]:
-                covered += 1
-                break
-    out.add(section, f"signal pins inside the obstruction of their layer {covered} of {len(signals)}", path)
+    if len(extents) != 1:
+        out.miss("obstructions", f"one obstruction extent in {path}, found {len(extents)}")
+        return
+    box, layers = next(iter(extents.items()))
+    metals = sorted((layer for layer in layers if re.match(r"M\d+$", layer)), key=lambda name: int(name[1:]))
+    others = sorted(layer for layer in layers if layer not in metals)
+    implants = all(re.match(r"[LRS]+VT[NP]$", layer) for layer in others) and others
+    if implants:
+        out.put("obstructions", f"{metals[0]} / {metals[-1]} / {box[0]:g} / {box[1]:g} / {box[2]:g} / {box[3]:g}", path)
+    else:
+        out.put("obstructions", f"{', '.join(metals + others)} from ({box[0]:g}, {box[1]:g}) to ({box[2]:g}, {box[3]:g})", path)
+    out.put("obstruction_layers", f"{metals[0]} / {metals[-1]}", path)
+    out.put("open_strip", f"{height - box[3]:.3f}", path)
 
 
 # hand-off views and their checks
@@ -800,11 +914,11 @@ def sdc_delays(path):
 
 
 PORT_GROUPS = [
-    ("s_axis_tdata, s_axis_tvalid, s_axis_tlast", r"s_axis_t(data\[\d+\]|valid|last)$"),
+    ("stream_in", r"s_axis_t(data\[\d+\]|valid|last)$"),
     ("s_axis_tready", r"s_axis_tready$"),
-    ("m_axis_tdata, m_axis_tvalid, m_axis_tlast", r"m_axis_t(data\[\d+\]|valid|last)$"),
+    ("stream_out", r"m_axis_t(data\[\d+\]|valid|last)$"),
     ("m_axis_tready", r"m_axis_tready$"),
-    ("rst_n, scan_en, scan_in", r"(rst_n|scan_en|scan_in\[\d+\])$"),
+    ("south_in", r"(rst_n|scan_en|scan_in\[\d+\])$"),
     ("scan_out", r"scan_out\[\d+\]$"),
 ]
 
@@ -822,92 +936,93 @@ def format_set(values, digits=0):
 
 
 def constraint_figures(out, views_dir, views_root):
-    section = "Constraints and timing views"
     files = {}
     for mode in ["func", "shift"]:
         path = os.path.join(views_dir, f"dclf_{mode}.sdc")
-        if not os.path.isfile(path):
-            out.lost(section, f"{mode} budgets", f"{path}")
-            continue
-        files[mode] = (path, *sdc_delays(path))
-    for mode, (path, delays, facts, reference) in files.items():
-        text = f"{mode} first line '{facts['first line']}', period {facts.get('period', 0):,.0f} ps, uncertainty setup {facts.get('uncertainty setup', 0):g} ps and hold {facts.get('uncertainty hold', 0):g} ps"
-        if "derate early" in facts:
-            text += f", derate {facts['derate early']:g} early and {facts['derate late']:g} late"
-        if "macro derate early" in facts:
-            text += f", macros {format_set(facts['macro derate early'], 2)} early and {format_set(facts['macro derate late'], 2)} late"
-        text += f", driving cell {'/'.join(sorted(facts.get('driving cell', [])))}, load {format_set(facts.get('load', set()), 0)} fF, scan_en at {facts.get('case scan_en', 'none')}"
-        out.add(section, text, path)
-        for label, pattern in PORT_GROUPS:
+        if os.path.isfile(path):
+            files[mode] = (path, *sdc_delays(path))
+    if len(files) != 2:
+        out.miss("mode_periods", f"dclf_func.sdc and dclf_shift.sdc in {views_dir}")
+        return None
+    func_path, func_delays, func_facts, reference = files["func"]
+    shift_path, shift_delays, shift_facts, _ = files["shift"]
+    units = re.match(r"set_units -time (\w+) -capacitance (\w+)", func_facts["first line"])
+    if units and func_facts["first line"] == shift_facts["first line"]:
+        out.put("sdc_units", f"{units.group(1)} / {units.group(2)}", func_path, shift_path)
+    same = all(func_facts.get(key) == shift_facts.get(key) for key in ["uncertainty setup", "uncertainty hold", "derate early", "derate late",
+                                                                      "macro derate early", "macro derate late", "driving cell", "load"])
+    if same:
+        out.put("sdc_uncertainty", f"{func_facts['uncertainty setup']:g} / {func_facts['uncertainty hold']:g}", func_path, shift_path)
+        late = func_facts["derate late"]
+        early = func_facts["derate early"]
+        macro_late = func_facts["macro derate late"]
+        if abs((late - 1) - (1 - early)) < 1e-9 and len(macro_late) == 1:
+            out.put("sdc_derates", f"{(late - 1) * 100:.0f} / {(next(iter(macro_late)) - 1) * 100:.0f}", func_path, shift_path)
+            out.put("macro_derate", f"{(next(iter(macro_late)) - 1) * 100:.0f}", func_path)
+        out.put("sdc_drive", f"{'/'.join(sorted(func_facts['driving cell']))} / {format_set(func_facts['load'])}", func_path, shift_path)
+    out.put("mode_periods", f"{func_facts['period']:,.0f} / {func_facts.get('case scan_en')} / {shift_facts['period']:,.0f} / {shift_facts.get('case scan_en')}", func_path, shift_path)
+    for label, pattern in PORT_GROUPS:
+        text = []
+        for delays in (func_delays, shift_delays):
             kind = "input" if group_values(delays, "input", "max", pattern) else "output"
-            out.add(section, f"{mode} {label} {kind} delay {format_set(group_values(delays, kind, 'max', pattern))} ps max, {format_set(group_values(delays, kind, 'min', pattern))} min", path)
-    if "func" in files:
-        path, delays, facts, reference = files["func"]
-        period = facts.get("period")
-        setup = facts.get("uncertainty setup")
-        inputs = group_values(delays, "input", "max", PORT_GROUPS[0][1])
-        outputs = group_values(delays, "output", "max", PORT_GROUPS[2][1])
-        if period and setup is not None and len(inputs) == 1 and len(outputs) == 1:
-            value_in = next(iter(inputs))
-            value_out = next(iter(outputs))
-            out.add(section, f"block's share in func, input pin to first register {period:g} - {value_in:g} - {setup:g} = {period - value_in - setup:g} ps, "
-                    f"last register to output pin {period:g} - {value_out:g} - {setup:g} = {period - value_out - setup:g} ps", path)
-        if len(reference) == 1:
-            out.add(section, f"reference pin {next(iter(reference))}", path)
-        else:
-            out.lost(section, "reference pin", f"one -reference_pin in {path}, found {len(reference)}")
+            text.append(f"{kind} delay {format_set(group_values(delays, kind, 'max', pattern))} ps max, {format_set(group_values(delays, kind, 'min', pattern))} min")
+        out.put(f"budget_{label}", " / ".join(text), func_path, shift_path)
+    period = func_facts["period"]
+    setup = func_facts["uncertainty setup"]
+    inputs = group_values(func_delays, "input", "max", PORT_GROUPS[0][1])
+    outputs = group_values(func_delays, "output", "max", PORT_GROUPS[2][1])
+    if len(inputs) == 1 and len(outputs) == 1:
+        value_in, value_out = next(iter(inputs)), next(iter(outputs))
+        out.put("chip_share", f"{value_in:,.0f} / {value_out:,.0f}", func_path)
+        out.put("block_share", f"{period - value_in - setup:,.0f} / {period - value_out - setup:,.0f}", func_path)
+    tester = {value for (kind, side, port), found in shift_delays.items() if side == "max" for value in found}
+    if len(tester) == 1:
+        out.put("shift_budget", f"{next(iter(tester)) / 1000:g}", shift_path)
+    if len(reference) == 1:
+        out.put("reference_pin", next(iter(reference)), func_path)
+    else:
+        out.miss("reference_pin", f"one -reference_pin in {func_path}, found {len(reference)}")
 
     table = first(os.path.join(views_root, "reports", "views_sdc_func.txt"), os.path.join(views_root, "logs", "views_sdc_func.log"))
     arrivals = {}
     if table:
-        text = read(table)
-        for line in text.splitlines():
+        for line in read(table).splitlines():
             fields = line.split()
             if len(fields) == 6 and fields[0] in CORNERS:
                 arrivals[CORNERS[fields[0]]] = [float(value) for value in fields[1:]]
     for corner in ["SS", "FF"]:
         if corner in arrivals:
             mean, early, late, midway, offset = arrivals[corner]
-            out.add(section, f"{corner} mean register arrival {mean:.2f} ps, reference pin early {early:.2f} and late {late:.2f} ps, midway less mean {offset:+.2f} ps", table)
+            out.put(f"reference_{corner}", f"{mean:.2f} / {early:.2f} and {late:.2f} / {offset:+.2f}", table)
         else:
-            out.lost(section, f"{corner} reference pin arrivals", "table 'corner mean early late midway offset' in reports/views_sdc_func.txt or logs/views_sdc_func.log")
+            out.miss(f"reference_{corner}", "table 'corner mean early late midway offset' in reports/views_sdc_func.txt")
 
     checks = os.path.join(views_root, "views_checks", "liberty")
+    model = {}
     for corner, name in [("SS", "slow"), ("FF", "fast")]:
-        path = os.path.join(checks, f"wrapper_budget_{name}.sdc")
-        if not os.path.isfile(path):
-            out.lost(section, f"model-side port delays at {corner}", f"{path}, written by check-views-liberty")
-            continue
-        delays, _, _ = sdc_delays(path)
-        measured = os.path.join(checks, f"flat_budget_{name}.txt")
-        pairs = read_pairs(measured) if os.path.isfile(measured) else {}
-        if "reference_early" in pairs and "reference_late" in pairs:
-            early, late, source = float(pairs["reference_early"]), float(pairs["reference_late"]), measured
-        elif corner in arrivals:
-            early, late, source = arrivals[corner][1], arrivals[corner][2], table
-        else:
-            early = late = source = None
-        for kind in ["input", "output"]:
-            for side in ["max", "min"]:
-                rows = collections.OrderedDict()
+        path = os.path.join(checks, f"wrapper_{name}.sdc")
+        if os.path.isfile(path):
+            model[corner] = (path, sdc_delays(path)[0])
+    if len(model) == 2:
+        sources = [model["SS"][0], model["FF"][0]]
+        for key, kind, side, groups in [("model_input_max", "input", "max", ["stream_in", "south_in"]),
+                                        ("model_tready_max", "input", "max", ["m_axis_tready"]),
+                                        ("model_input_min", "input", "min", [label for label, _ in PORT_GROUPS]),
+                                        ("model_output_max", "output", "max", [label for label, _ in PORT_GROUPS]),
+                                        ("model_output_min", "output", "min", [label for label, _ in PORT_GROUPS])]:
+            values = []
+            for corner in ["SS", "FF"]:
+                found = set()
                 for label, pattern in PORT_GROUPS:
-                    values = group_values(delays, kind, side, pattern)
-                    if not values:
-                        continue
-                    budget = group_values(files["func"][1], kind, side, pattern) if "func" in files else set()
-                    key = (format_set(values, 2), format_set(budget))
-                    rows.setdefault(key, []).append(label)
-                for (values, budget), labels in rows.items():
-                    text = f"model-side {corner} {kind} {side} {values} ps for {', '.join(labels)}"
-                    if source and " or " not in budget and budget != "none":
-                        shift = late if side == "max" else early
-                        value = float(budget.replace(",", ""))
-                        derived = value + shift if kind == "input" else value - shift
-                        sign = "+" if kind == "input" else "-"
-                        text += f", from budget {value:g} {sign} reference {'late' if side == 'max' else 'early'} {shift:.3f} = {derived:.2f}"
-                    out.add(section, text, [path, source] if source else path)
-
-    sdc_check(out, views_root)
+                    if label in groups:
+                        found |= group_values(model[corner][1], kind, side, pattern)
+                values.append(format_set(found, 2))
+            prefix = "" if key == "model_tready_max" else f"{kind}, {side} / "
+            out.put(key, prefix + " / ".join(values), *sources)
+    else:
+        for key in ["model_input_max", "model_tready_max", "model_input_min", "model_output_max", "model_output_min"]:
+            out.miss(key, f"wrapper_slow.sdc and wrapper_fast.sdc in {checks}, written by check-views-liberty")
+    return files
 
 
 def read_pairs(path):
@@ -919,8 +1034,7 @@ def read_pairs(path):
     return pairs
 
 
-def sdc_check(out, views_root):
-    section = "Constraints and timing views"
+def sdc_check(out, views_root, repository):
     folder = os.path.join(views_root, "views_checks", "sdc")
     worst = None
     found = {}
@@ -929,104 +1043,164 @@ def sdc_check(out, views_root):
             project = os.path.join(folder, f"project_{mode}_{corner}.txt")
             handoff = os.path.join(folder, f"handoff_{mode}_{corner}.txt")
             if not (os.path.isfile(project) and os.path.isfile(handoff)):
-                out.lost(section, f"check-views-sdc {mode} {CORNERS[corner]}", f"{project} and {handoff}")
                 continue
             ours = read_pairs(project)
             theirs = read_pairs(handoff)
-            found[(mode, corner)] = (theirs, ours, handoff)
+            found[(mode, corner)] = theirs
             for key, value in ours.items():
                 if key in theirs and "none" not in (value, theirs[key]):
                     difference = abs(float(theirs[key]) - float(value))
-                    if worst is None or difference > worst[0]:
-                        worst = (difference, key, mode, corner, handoff)
-    if worst:
-        out.add(section, f"check-views-sdc largest difference {worst[0]:.2f} ps ({worst[1]}, {worst[2]} at {CORNERS[worst[3]]})", folder)
-    for mode, corner, key, label in [("func", "slow", "setup_wns", "setup"), ("func", "fast", "hold_wns", "hold"),
-                                     ("shift", "slow", "setup_wns", "setup"), ("shift", "fast", "hold_wns", "hold")]:
-        if (mode, corner) in found and key in found[(mode, corner)][0]:
-            theirs, ours, path = found[(mode, corner)]
-            out.add(section, f"check-views-sdc {label} at {CORNERS[corner]} in {mode} {float(theirs[key]):+,.2f} ps on the hand-off SDC, {float(ours.get(key, 'nan')):+,.2f} ps on the project's", path)
-    out.lost(section, "registers left clocked in shift with the kit's sequential Liberty", "measured by hand in run r05, no run file holds it")
+                    if worst is None or difference > worst:
+                        worst = difference
+    script = os.path.join(repository, "scripts", "check_views_sdc.tcl")
+    tolerance = re.search(r"^set tolerance_ps ([\d.]+)", read(script), re.M)
+    if worst is not None and tolerance:
+        out.put("views_sdc_difference", f"{worst:.2f} / {float(tolerance.group(1)):g}", folder, script)
+    else:
+        out.miss("views_sdc_difference", f"project_* and handoff_* figures in {folder} and tolerance_ps in {script}")
+    wanted = [("func", "slow", "setup_wns"), ("func", "fast", "hold_wns"), ("shift", "slow", "setup_wns")]
+    if all((mode, corner) in found and key in found[(mode, corner)] for mode, corner, key in wanted):
+        out.put("views_sdc_slacks", " / ".join(f"{float(found[(mode, corner)][key]):+,.2f}" for mode, corner, key in wanted), folder)
+    else:
+        out.miss("views_sdc_slacks", f"handoff_func_slow, handoff_func_fast and handoff_shift_slow in {folder}")
 
 
-def liberty_check(out, views_root):
-    section = "Timing models"
+def liberty_check(out, views_root, repository):
     folder = os.path.join(views_root, "views_checks", "liberty")
-    for variant in ["nominal", "budget"]:
-        for corner in ["slow", "fast"]:
-            path = os.path.join(folder, f"liberty_{variant}_{corner}.txt")
-            if not os.path.isfile(path):
-                out.lost(section, f"check-views-liberty {variant} ranges at {CORNERS[corner]}", f"{path}")
-                continue
-            differences = collections.defaultdict(list)
-            for line in read(path).splitlines()[1:]:
-                fields = line.split()
-                if len(fields) == 8:
-                    differences[(fields[1], fields[2])].append(float(fields[7]))
-            what = "without derates" if variant == "nominal" else "with the top's 5% on the model and sign-off's on the flat layout"
-            for kind in ["input", "output"]:
-                for check in ["setup", "hold"]:
-                    values = differences.get((kind, check))
-                    if values:
-                        out.add(section, f"{CORNERS[corner]} {len(values)} timed {kind}s {check}, model less flat {what}, {min(values):+.1f} to {max(values):+.1f} ps", path)
-                    else:
-                        out.lost(section, f"{CORNERS[corner]} {kind} {check} range {what}", f"rows in {path}")
-            inputs = differences.get(("input", "setup"), []) + differences.get(("input", "hold"), [])
-            if variant == "budget" and inputs:
-                out.add(section, f"{CORNERS[corner]} every input with derates, up to {max(inputs):.1f} ps", path)
-            if variant == "nominal" and differences.get(("output", "hold")):
-                out.add(section, f"{CORNERS[corner]} outputs' hold without derates, up to {max(differences[('output', 'hold')]):.1f} ps", path)
-    out.lost(section, "clock root lateness of flat timing against the model", "check-views-liberty writes no such figure")
+    script = os.path.join(repository, "scripts", "check_views_liberty.tcl")
+    writer = os.path.join(repository, "scripts", "views_model.tcl")
+    limit = re.search(r"^set pessimism_ps ([\d.]+)", read(script), re.M)
+    if limit:
+        out.put("liberty_pessimism_limit", f"{float(limit.group(1)):g}", script)
+    else:
+        out.miss("liberty_pessimism_limit", f"pessimism_ps in {script}")
+    guard = re.search(r"^set guard_ps ([\d.]+)", read(writer), re.M)
+    if guard:
+        out.put("liberty_guard", f"{float(guard.group(1)):g}", writer)
+    else:
+        out.miss("liberty_guard", f"guard_ps in {writer}")
+    ranges = {}
+    for corner in ["slow", "fast"]:
+        path = os.path.join(folder, f"liberty_{corner}.txt")
+        if not os.path.isfile(path):
+            continue
+        differences = collections.defaultdict(list)
+        for line in read(path).splitlines()[1:]:
+            fields = line.split()
+            if len(fields) == 6:
+                differences[(fields[1], fields[2])].append(float(fields[5]))
+        ranges[CORNERS[corner]] = (differences, path)
+    keys = ["liberty_input_setup", "liberty_input_hold", "liberty_output_setup", "liberty_output_hold", "liberty_largest", "liberty_unguarded"]
+    if not all(corner in ranges for corner in ["SS", "FF"]):
+        for key in keys:
+            out.miss(key, f"liberty_slow.txt and liberty_fast.txt in {folder}, written by check-views-liberty")
+        return
+    sources = [ranges[corner][1] for corner in ["SS", "FF"]]
+    for kind in ["input", "output"]:
+        for check in ["setup", "hold"]:
+            cells = []
+            counts = set()
+            for corner in ["SS", "FF"]:
+                values = ranges[corner][0].get((kind, check), [])
+                counts.add(len(values))
+                cells.append(f"{min(values):+.1f} to {max(values):+.1f}" if values else "none")
+            count = counts.pop() if len(counts) == 1 else "/".join(str(count) for count in sorted(counts))
+            out.put(f"liberty_{kind}_{check}", f"{count} / " + " / ".join(cells), *sources)
+    every = {corner: [value for values in ranges[corner][0].values() for value in values] for corner in ["SS", "FF"]}
+    out.put("liberty_largest", " / ".join(f"{-min(every[corner]):.1f}" for corner in ["SS", "FF"]), *sources)
+    if guard:
+        unguarded = max(abs(value + float(guard.group(1))) for corner in ["SS", "FF"] for value in every[corner])
+        out.put("liberty_unguarded", f"{unguarded:.1f}", *sources, writer)
 
 
-def scan_figures(out, views_dir, build):
-    section = "Scan"
+def model_figures(out, build, views_dir):
+    found = {}
+    for corner, name in [("SS", "slow"), ("FF", "fast")]:
+        path = os.path.join(build, "reports", f"views_model_{name}.txt")
+        if os.path.isfile(path):
+            found[corner] = (read_pairs(path), path)
+    for corner in ["SS", "FF"]:
+        pairs, path = found.get(corner, ({}, None))
+        if all(key in pairs for key in ["insertion_late", "insertion_early", "clock_pin_slew"]):
+            out.put(f"insertion_{corner}", f"{float(pairs['insertion_late']):.2f} / {float(pairs['insertion_early']):.2f} / {float(pairs['clock_pin_slew']):.2f}", path)
+        else:
+            out.miss(f"insertion_{corner}", f"insertion_late, insertion_early and clock_pin_slew in reports/views_model_*.txt")
+    voltages = []
+    for name in ["dclf_slow_max.lib", "dclf_fast_max.lib"]:
+        library = os.path.join(views_dir, name)
+        match = re.search(r"voltage_map \(VDD, ([\d.]+)\)", read(library)) if os.path.isfile(library) else None
+        if match:
+            voltages.append((match.group(1), library))
+    if len(voltages) == 2:
+        out.put("liberty_voltages", " / ".join(value for value, _ in voltages), *(path for _, path in voltages))
+    else:
+        out.miss("liberty_voltages", "voltage_map of VDD in dclf_slow_max.lib and dclf_fast_max.lib")
+
+
+def scan_figures(out, views_dir, build, files):
     path = os.path.join(views_dir, "dclf_scan.json")
     try:
         data = json.load(open(path))
     except (OSError, ValueError) as error:
-        out.lost(section, "chains, lengths, polarity and flip-flop cells", f"{path}: {error}")
-        data = None
-    if data:
-        chains = data.get("chains", [])
-        cells = collections.Counter(cell["cell"] for chain in chains for cell in chain.get("cells", []))
-        total = sum(cells.values())
-        out.add(section, f"flip-flops {data.get('flops', 0):,}, on {len(chains)} chains {total:,}", path)
-        sdfh = sum(count for cell, count in cells.items() if cell.startswith("SDFH"))
-        out.add(section, f"flip-flops of the SDFH family {sdfh:,} of {total:,}", path)
-        out.add(section, f"SDFHx1_ASAP7_75t_R {cells.get('SDFHx1_ASAP7_75t_R', 0):,}, others {total - cells.get('SDFHx1_ASAP7_75t_R', 0)} "
-                f"({', '.join(f'{cell} {count}' for cell, count in cells.most_common() if cell != 'SDFHx1_ASAP7_75t_R')})", path)
-        for chain in chains:
-            polarity = "inverted" if chain.get("scan_out_inverted") else "upright"
-            latches = len(chain.get("lockup_latches", []))
-            out.add(section, f"chain {chain.get('chain')} {chain.get('scan_in')} to {chain.get('scan_out')} length {chain.get('length'):,}, {polarity} at scan_out, {latches} lockup latches", path)
-        if chains:
-            out.add(section, f"shifts for a load or unload {max(chain.get('length', 0) for chain in chains):,}", path)
-        shift = data.get("shift", {})
-        clock = shift.get("clock", {})
-        if clock.get("period_ns"):
-            out.add(section, f"shift clock {clock.get('port')} {clock.get('edge')}, {clock['period_ns']:g} ns ({1000 / clock['period_ns']:g} MHz)", path)
-        gates = shift.get("clock_gates", {})
-        out.add(section, f"clock gates {gates.get('count')}, test enable {gates.get('test_enable')}", path)
-        enables = shift.get("macro_enables", [])
-        held = collections.Counter(entry.get("value") for entry in enables)
-        out.add(section, f"macro enables held in shift {len(enables)} ({', '.join(f'{count} at {value}' for value, count in held.items())})", path)
+        for key in ["flops", "flop_cells", "lockup_latches", "shift_clock", "clock_gates", "shifts"]:
+            out.miss(key, f"{path}: {error}")
+        return None
+    chains = data.get("chains", [])
+    cells = collections.Counter(entry["cell"] for chain in chains for entry in chain.get("cells", []))
+    total = sum(cells.values())
+    out.put("flops", f"{total:,} / {word(len(chains))}" if total == data.get("flops") else f"{total:,} of {data.get('flops')} / {word(len(chains))}", path)
+    plain = cells.get("SDFHx1_ASAP7_75t_R", 0)
+    out.put("flop_cells", f"{plain:,} / {total - plain:,}", path)
+    latches = sum(len(chain.get("lockup_latches", [])) for chain in chains)
+    out.put("lockup_latches", "no" if latches == 0 else str(latches), path)
+    for chain in chains:
+        polarity = "inverted" if chain.get("scan_out_inverted") else "upright"
+        out.put(f"chain_{chain.get('chain')}", f"``{chain.get('scan_in')}`` / ``{chain.get('scan_out')}`` / {chain.get('length'):,} / {polarity}", path)
+    longest = max((chain.get("length", 0) for chain in chains), default=0)
+    out.put("shifts", f"{longest:,}", path)
+    shift = data.get("shift", {})
+    clock = shift.get("clock", {})
+    if clock.get("period_ns"):
+        out.put("shift_clock", f"{1000 / clock['period_ns']:g}", path)
+    gates = shift.get("clock_gates", {})
+    out.put("clock_gates", f"{gates.get('count')} / ICGx1_ASAP7_75t_R", path)
+    enables = shift.get("macro_enables", [])
+    scan = (total, gates.get("count", 0), len(enables), path)
 
-    timing = first(os.path.join(build, "reports", "scan_enable_timing.txt"), os.path.join(views_dir, "..", "reports", "scan_enable_timing.txt"))
-    if timing:
-        for line in read(timing).splitlines():
-            if re.search(r"\d", line):
-                out.add(section, f"scan_en change: {line.strip()}", timing)
-    else:
-        out.lost(section, "scan_en change timing (clock-gate test enable at SS, SE hold at FF, the 21 ps and 2.8 ns window)",
-                 "measured by hand in run r05; reports/scan_enable_timing.txt is not there")
+    timing = first(os.path.join(build, "reports", "scan_enable_timing.txt"))
+    if not timing:
+        for key in ["scan_enable_setup", "scan_enable_hold", "scan_enable_window", "scan_enable_cycle", "scan_enable_shift", "scan_enable_window_again"]:
+            out.miss(key, f"{os.path.join(build, 'reports', 'scan_enable_timing.txt')}, written by make scan-enable-timing")
+        return scan
+    text = read(timing)
+    gate = re.search(r"scan_en setup at SS to clock-gate SE: slack ([-\d.]+) ps, arrival [\d.]+ ps \(([\d.]+) ps from the pin\)", text)
+    hold = re.search(r"scan_en hold at FF: a change must reach the pin at least ([\d.]+) ps after an edge", text)
+    before = re.search(r"scan_en setup at SS: a change must reach the pin at least ([\d.]+) ps before the next edge", text)
+    if gate:
+        out.put("scan_enable_setup", f"{float(gate.group(2)):,.1f} / {-float(gate.group(1)):,.1f}", timing)
+    if hold:
+        out.put("scan_enable_hold", f"{float(hold.group(1)):.1f}", timing)
+    if hold and before:
+        after_ps = float(hold.group(1))
+        before_ns = float(before.group(1)) / 1000
+        out.put("scan_enable_window", f"{after_ps:.0f} / {before_ns:.1f}", timing)
+        out.put("scan_enable_window_again", f"{before_ns:.1f} / {after_ps:.0f}", timing)
+        if files:
+            func = files["func"][2]["period"] / 1000
+            out.put("scan_enable_cycle", f"{before_ns:.1f} / {func:g}", timing, files["func"][0])
+            shift_period = files["shift"][2]["period"] / 1000
+            budgets = {value for (kind, side, port), found in files["shift"][1].items() if kind == "input" and side == "max" for value in found}
+            if len(budgets) == 1:
+                budget = next(iter(budgets)) / 1000
+                out.put("scan_enable_shift", f"{shift_period:g} / {budget:g} / {shift_period - budget - before_ns:.1f}", timing, files["shift"][0])
+            out.put("capture_period", f"{func:g}", files["func"][0])
+    return scan
 
 
 def macro_hold(out, signoff, macro_pins):
-    section = "Estimates"
     path = os.path.join(signoff, "timing", "func", "SS", "sta.tsv")
     if not os.path.isfile(path):
-        out.lost(section, "least hold slack at SS on a macro path", f"slack rows of {path}")
+        out.miss("macro_hold", f"slack rows of {path}")
         return
     instances = {pin.rsplit("/", 1)[0] for pin in macro_pins or ()}
     best = None
@@ -1040,67 +1214,77 @@ def macro_hold(out, signoff, macro_pins):
             end, start = fields[5], fields[6]
             if end.rsplit("/", 1)[0] in instances or start.rsplit("/", 1)[0] in instances:
                 slack = float(fields[4])
-                if best is None or slack < best[0]:
-                    best = (slack, start, end)
-    if best:
-        out.add(section, f"least hold slack at SS in func on a macro path {best[0] * 1000:+.1f} ps, {best[1]} to {best[2]} (worst path of each endpoint only)", path)
+                if best is None or slack < best:
+                    best = slack
+    if best is not None:
+        out.put("macro_hold", f"{best * 1000:+.1f}", path)
     else:
-        out.lost(section, "least hold slack at SS on a macro path", f"hold rows with a macro pin in {path}")
+        out.miss("macro_hold", f"hold rows with a macro pin in {path}")
+
+
+def macro_input_hold(out, flow_home):
+    values = set()
+    libraries = [os.path.join(flow_home, "platforms", "asap7", "lib", "NLDM", f"{name}.lib") for name in ["fakeram_256x64", "fakeram7_256x256"]]
+    for library in libraries:
+        if not os.path.isfile(library):
+            out.miss("macro_input_hold", f"{library}")
+            return
+        text = read(library)
+        scale = 1000.0 if re.search(r'time_unit\s*:\s*"1ns"', text) else 1.0
+        for block in re.findall(r"timing_type : hold_rising ;.*?values \((.*?)\)", text, re.S):
+            values |= {float(value) * scale for value in re.findall(r"[\d.]+", block)}
+    if values:
+        out.put("macro_input_hold", f"{max(values):.0f}", *libraries)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--signoff", required=True)
-    parser.add_argument("--views")
-    parser.add_argument("--make-log", action="append", default=[])
+    parser.add_argument("--views", help="folder that holds views/, views_checks/ and logs/ (default: --build)")
+    parser.add_argument("--notes", help="integration notes (default: doc/integration.rst of this repository)")
     arguments = parser.parse_args()
     build = arguments.build
     views_root = arguments.views or build
     views_dir = os.path.join(views_root, "views")
     repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    notes = arguments.notes or os.path.join(repository, "doc", "integration.rst")
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
-    out = Figures([build, arguments.signoff, views_root])
+    out = Store([build, arguments.signoff, views_root, repository])
     print(f"build {os.path.abspath(build)}")
     print(f"signoff {os.path.abspath(arguments.signoff)}")
     print(f"views {os.path.abspath(views_root)}")
-    logs = own_check_logs(build, views_root, arguments.make_log)
-    print(f"logs searched for the own checks' output: {len(logs)}, the make logs among them {', '.join(path for path in logs if os.path.basename(path).startswith('make')) or 'none'}")
-    print()
+    print(f"notes {os.path.abspath(notes)}")
 
-    report = signoff_figures(out, arguments.signoff)
-    die = None
-    if report:
-        figures = report[1]
-        if figures.get("die_width_um") and figures.get("die_height_um"):
-            die = (figures["die_width_um"], figures["die_height_um"])
+    report_data = signoff_figures(out, arguments.signoff)
+    figures = report_data[1] if report_data else {}
+    die = (figures["die_width_um"], figures["die_height_um"]) if figures.get("die_width_um") and figures.get("die_height_um") else None
     layout_figures(out, build, die)
     macro_pins = port_loads(out, arguments.signoff)
 
     lef_path = os.path.join(views_dir, "dclf.lef")
-    if os.path.isfile(lef_path):
-        lef = parse_lef(lef_path)
-        if lef["size"]:
-            pin_figures(out, views_dir, lef)
-            supply_figures(out, views_dir, lef)
-            abstract_figures(out, views_dir, lef)
-        else:
-            out.lost("Abstract", "abstract size, pins and obstructions", f"SIZE in {lef_path}")
+    lef = parse_lef(lef_path) if os.path.isfile(lef_path) else None
+    if lef and lef["size"]:
+        pin_figures(out, lef_path, lef)
+        supply_figures(out, lef_path, lef)
+        abstract_figures(out, lef_path, lef)
     else:
-        for section in ["Pins", "Supplies and power grid", "Abstract"]:
-            out.lost(section, "pins, supply straps and obstructions", f"{lef_path}")
+        for key in ["pin_shapes", "pin_tracks", "straps_VDD", "straps_VSS", "abstract_size", "abstract_pins", "obstructions", "open_strip", "abstract_supplies"]:
+            out.miss(key, f"SIZE, PIN and OBS in {lef_path}")
 
-    model_voltages(out, views_dir)
-    clock_report(out, build)
-    final_check(out, logs, build)
-    constraint_figures(out, views_dir, views_root)
-    liberty_check(out, views_root)
-    scan_figures(out, views_dir, build)
-    power_figures(out, arguments.signoff, report, repository)
+    supply = power_figures(out, arguments.signoff, report_data, repository)
+    supply_voltages(out, views_dir, supply if supply and supply[0] else None)
+    clock_report(out, build, figures)
+    files = constraint_figures(out, views_dir, views_root)
+    sdc_check(out, views_root, repository)
+    liberty_check(out, views_root, repository)
+    model_figures(out, build, views_dir)
+    scan = scan_figures(out, views_dir, build, files)
+    own_check_reports(out, build, repository, scan)
     macro_hold(out, arguments.signoff, macro_pins)
-
-    out.report()
-    return 1 if out.missing else 0
+    macro_input_hold(out, flow_home)
+    return report(out, notes)
 
 
 if __name__ == "__main__":

@@ -6,28 +6,39 @@ FAULTS := $(BUILD)/faults
 .PHONY: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead
 
 # own checks of the placed design, the scan chains and the reset
+# Each check also writes its output to the reports folder, named after the
+# database that it read where that can be the placed or the final one.
+OWN_REPORTS := $(BUILD)/reports
+PLACED_NAME = $(basename $(notdir $(PLACED_ODB)))
+
 check-floorplan:
+	@mkdir -p $(OWN_REPORTS)
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) FLOW_SETTINGS=flow/settings.tcl \
-	  openroad -exit -no_init scripts/check_floorplan.tcl
+	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(OWN_REPORTS)/check_floorplan_$(PLACED_NAME).txt
 
 # own checks of the routed design: Vt mix, hold buffers, SRAM clock lead, clock slew
 FINAL_STAGE ?= final.odb
 FINAL_SPEF ?= $(BUILD)/final.spef
 
 check-final:
-	$(FLOW_ENV) STAGE_ODB=$(FINAL_STAGE) STAGE_SPEF=$(FINAL_SPEF) openroad -exit -no_init scripts/check_final.tcl
+	@mkdir -p $(OWN_REPORTS)
+	$(FLOW_ENV) STAGE_ODB=$(FINAL_STAGE) STAGE_SPEF=$(FINAL_SPEF) openroad -exit -no_init scripts/check_final.tcl 2>&1 \
+	  | tee $(OWN_REPORTS)/check_final.txt
 
 scan-shift-sim:
-	tclsh scripts/scan_shift_sim.tcl $(PLACED_ODB) $(BUILD)/scan_shift_sim
+	@mkdir -p $(OWN_REPORTS)
+	tclsh scripts/scan_shift_sim.tcl $(PLACED_ODB) $(BUILD)/scan_shift_sim 2>&1 | tee $(OWN_REPORTS)/scan_shift_sim_$(PLACED_NAME).txt
 
 four-state-sim:
-	tclsh scripts/four_state_sim.tcl $(BUILD)/four_state_sim
+	@mkdir -p $(OWN_REPORTS)
+	tclsh scripts/four_state_sim.tcl $(BUILD)/four_state_sim 2>&1 | tee $(OWN_REPORTS)/four_state_sim.txt
 
 four-state-netlist:
-	tclsh scripts/four_state_sim.tcl -netlist $(BUILD)/synth.v $(BUILD)/four_state_netlist
+	@mkdir -p $(OWN_REPORTS)
+	tclsh scripts/four_state_sim.tcl -netlist $(BUILD)/synth.v $(BUILD)/four_state_netlist 2>&1 | tee $(OWN_REPORTS)/four_state_netlist.txt
 
 # Each fault target passes when the check passes the item on the clean input and fails it on the damaged copy.
-faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead fault-views-sdc fault-views-liberty fault-views-abstract
+faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead fault-views
 
 fault-macro-off-edge:
 	mkdir -p $(FAULTS)

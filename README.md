@@ -6,7 +6,15 @@
 
 The picture is the routed design of run r07 (ring banks along the north edge, row stores on the south edge, logic in the band between, M2 to M7 wiring over the grid).
 
-Release 1.0 is the commit tagged `v1.0`. Its design is the final database of run r07 (`runs/r07_release.rst`), one `make signoff` from a clean clone of commit 060bb4f with an empty build folder, at 8 threads, in one launch of 5 h 2 min. Its whole sign-off run gave SIGNOFF PASS (28 passed), the project's own checks passed on its database, and it built the hand-off views, whose checks passed. The design is therefore signed off by the project's rule. `signoff run signoff/dclf.toml --release` on the same database, from a checkout beside the locked limits at 4 threads, gave SIGNOFF PASS (29 passed, `lock` and `record` among them) in 1 h 9 min. The commits from 060bb4f to the tag change documents, run records, the picture and two report scripts that `make signoff` does not run, and no stage of the flow.
+The design is the final database of run r07 (`runs/r07_release.rst`), one `make signoff` from a clean clone of commit 060bb4f with an empty build folder, at 8 threads, in one launch of 5 h 2 min. Its whole sign-off run gave SIGNOFF PASS (28 passed), and the project's own checks passed on its database, so the design is signed off by the project's rule. `signoff run signoff/dclf.toml --release` on the same database, from a checkout beside the locked limits at 4 threads, gave SIGNOFF PASS (29 passed, `lock` and `record` among them) in 1 h 9 min.
+
+## Releases
+
+Each release is named by its commit. Tags of the same names exist where the repository carries them, but the commit is the reference.
+
+| Release | Commit | Design database | Changed |
+|---|---|---|---|
+| 1.0 | 1e209e6 | run r07 | first signed-off release, views written by `write_timing_model` and `write_abstract_lef` |
 
 ## Targets and results
 
@@ -61,17 +69,15 @@ The test command is:
 
 It took 16 min 50 s on 12 threads on a clean clone with an empty HOME, with a backend run on the same machine (`ci: 9 passed, 0 failed`). `scripts/ci.sh` runs its steps side by side in two groups and prints each step's result and time, then the count of steps that passed and failed. The first group runs the model's self-check with the comparison of the regenerated test cases and cosine ROM, `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, its bad input, and the flow through scan stitching and detailed placement. The second group runs `signoff run --early` on the placed database, the floorplan and scan check, and two bad inputs of that check. The flow through placement takes about 15 minutes of the total, so it sets the time.
 
-Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, the two ECO rounds and finishing to the final database, DEF, netlist, SPEF and GDS, about 4 h 10 min on 8 threads when the first ECO round adds no cell, most of it in one detailed route of 2 h 15 min, in run r07), `make signoff` (every stage from a clean checkout, the whole sign-off run with `make views` and `make check-views` beside it, and the project's own checks on the final database, which run even when the sign-off run fails; 5 h 2 min on 8 threads in run r07, of which 40 minutes is the sign-off command alone, with the views beside it), `make flow-eco` and `make flow-eco-hold` (the ECO rounds: a repair on extracted parasitics with a full reroute, skipped when the only misses are hold down to -10 ps, slew or a clock-gate pin up to 70 ps, then threshold-voltage swaps on slew drivers and clock paths that keep every wire), `make hold-estimate` (hold per endpoint and each clock gate's clock-pin slew on the route stage's estimate against extraction), `make views` (the hand-off views and the scan description, see `doc/integration.rst`), `make check-views` (the views against flat timing, the die and the pin plan), `make scan-enable-timing` (the window in which `scan_en` may change, on the final database), `make scan-shift-sim` (a shift through all eight chains against the scan description, about five minutes in Icarus), `make faults` (every bad input), `make check-final` (the project's own checks of the final database).
+Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, the two ECO rounds and finishing to the final database, DEF, netlist, SPEF and GDS, about 4 h 10 min on 8 threads when the first ECO round adds no cell, most of it in one detailed route of 2 h 15 min, in run r07), `make signoff` (every stage from a clean checkout, the whole sign-off run with `make views` and `make check-views` beside it, and the project's own checks on the final database, which run even when the sign-off run fails; 5 h 2 min on 8 threads in run r07, of which 40 minutes is the sign-off command alone, with the views beside it), `make flow-eco` and `make flow-eco-hold` (the ECO rounds: a repair on extracted parasitics with a full reroute, skipped when the only misses are hold down to -10 ps, slew or a clock-gate pin up to 70 ps, then threshold-voltage swaps on slew drivers and clock paths that keep every wire), `make hold-estimate` (hold per endpoint and each clock gate's clock-pin slew on the route stage's estimate against extraction), `make views` (the hand-off views and the scan description, see `doc/integration.rst`), `make check-views` (the views against flat timing, the die and the pin plan), `make fault-views` (each view check on a damaged copy of its view), `make trial-top` (a small top that places the abstract, routes to every pin and runs the kit's DRC deck on the merged layout, about 50 minutes, most of it DRC), `make worst-paths` (excerpts of the worst setup and hold paths of the final database), `make scan-enable-timing` (the window in which `scan_en` may change, on the final database), `make scan-shift-sim` (a shift through all eight chains against the scan description, about five minutes in Icarus), `make faults` (every bad input), `make check-final` (the project's own checks of the final database).
 
 ## Closed and open
 
 Closed in release 1.0: the clean `make signoff` with SIGNOFF PASS and the own checks passing (run r07), the clock-gate clock slew (21.1 ps worst against 60 ps, r06 missed it at 61.5 ps), the figure record, the hand-off views with their checks, the scan description, and the integration notes (`doc/integration.rst`, figures of run r07). `signoff/pending` is empty. These stay open, as limitations of the release:
 
-- The Liberty models are nominal, since the tool leaves out the derates, and one late clock-to-output table serves hold, so at the outputs the models are up to 25 ps optimistic on hold against flat timing at SS. A top that closes a port with less margin must time the netlist with the SPEF and the hand-off SDC (see the integration notes, Timing models).
 - A change of `scan_en` is timed in neither mode. `make scan-enable-timing` gives the window on the final database: at least 2.8 ns before the next edge and 22 ps after the last (run r07).
-- The abstract's obstructions stop 0.88 um short of the north edge on every layer, and they also cover the M4 and M5 signal pins. `clk` has USE SIGNAL.
-- The Liberty check's tolerance of 15 ps was set after the first comparison had been seen.
+- The timing models were compared with flat timing only at the hand-off SDC's port conditions (a `BUFx2_ASAP7_75t_R` driver and 10 fF). Away from them a top reads interpolations of the models' tables, which no check compares with flat timing. Their 2 ps guard was chosen after the unguarded comparison had been seen (within 1.5 ps).
 - The SRAM macros have typical-only views, so every figure on a macro path, the SRAM clock lead, the macros' power and the IR drop are estimates. The macros have no memory test and are not on the chains.
 - An incremental reroute that keeps the untouched wires does not work with this router (runs r04 and r05), so an ECO that adds cells after routing costs a full reroute of about two hours. The first ECO round therefore leaves small misses to threshold-voltage swaps.
-- Only orientation N was built and checked, and no layout around the block was checked for DRC.
+- Only orientation N was built and checked. The trial top (`make trial-top`) places the block in N at a keep-out of 0 um and does not connect its supply straps to a chip grid. Its DRC compares the merged layout with the block and the top alone, tile by tile, so a marker of the integration that has the exact geometry of a marker of either part alone would go unseen.
 - An earlier draw of mutants left one survivor that no test can reach: the reset term of a clock-gate enable of the transform's intermediate registers, which are written before they are read. Another survivor, a stuck bank bit on the group-end path of the scheduler, was answered by a better test (groups whose last word is covered while the transform is idle, in both banks, in the bands run).
