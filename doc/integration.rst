@@ -3,7 +3,7 @@ Integration
 
 ``dclf`` is the DC reconstruction and LLF stage of one JPEG XL decode pipe, and the accelerator places one copy in each of its eight pipes. The block is a hard ASAP7 macro with one clock, a synchronous reset, a 128-bit AXI4-Stream input on the west edge, a 128-bit AXI4-Stream output on the east edge, and eight scan chains whose pins sit with the clock and reset on the south edge. Inside it holds about 73,000 cells and nine SRAM macros.
 
-The figures on this page are those of run r07, from its final database, the flow's reports on it, the views that ``make signoff`` built from it with their checks, and the whole sign-off run on it, unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
+The figures on this page are those of run r07, from its final database, the flow's reports on it and the whole sign-off run on it, and those of the views, their checks, the trial integration and the own checks that run r08 built and ran on the same database (release 1.0.1), unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
 
 Outline and placement
 ---------------------
@@ -605,7 +605,7 @@ The obstructions cover the whole outline, from (0, 0) to (181.872, 237.6), on M1
 
 The notch is 0.072 um and not the minimum spacing of 0.024 um, because the kit's spacing table asks 0.072 um between a wide shape and any other metal on M4 and M5, and a router spaces its wires from an obstruction as from metal as wide as the obstruction. With the minimum spacing, the wire that enters a pin would be too close to the sides of its own notch. The notch is narrower than the pin pitch (0.288 um on the south edge, 0.720 um on the west and east edges), so no two notches meet.
 
-A notch exposes only metal of the pin's own net, with one exception that stays covered. The constant outputs share the net of the tie cell (see Pins), and in run r07 that net has an M4 wire 0.024 um above ``m_axis_tdata[124]``, inside that pin's notch. The wire and the enclosure of its via are written as two further obstructions inside the notch, so the abstract shows every metal of another net.
+A notch exposes only metal of the pin's own net, with one exception that stays covered. The constant outputs share the net of the tie cell (see Pins), and in run r07 that net has an M4 wire just above ``m_axis_tdata[124]``, inside that pin's notch. The wire and the enclosure of its via are written as two further obstructions inside the notch, so the abstract shows every metal of another net.
 
 ``make check-views-abstract`` holds the abstract to the final database and the floorplan settings.
 
@@ -636,19 +636,19 @@ All ten items passed on the abstract written from the final database of run r07,
 Keep-out and trial integration
 ------------------------------
 
-``make trial-top`` builds a small top in OpenROAD from the views folder and the kit alone, and never rebuilds a flow stage. The top places ``dclf`` at (8.208, 8.640) um in orientation N, on the row grid and on the M4 and M5 tracks, so its origin moves in steps of 0.432 by 2.160 um. Every signal pin of the block, ``clk`` among them, connects through one ``BUFx2_ASAP7_75t_R`` to a top pin facing it on the same edge and layer, and each buffer is placed against the keep-out beside its pin. The rows around the block are filled with taps, endcaps and fillers up to the keep-out. Both passes of the router run on M2 to M7, and the block's own GDS is then merged into the top's layout with the kit's stream-out and checked with the kit's KLayout deck.
+``make trial-top`` builds a small top in OpenROAD from the views folder and the kit alone, and never rebuilds a flow stage. The top places ``dclf`` at (8.208, 8.640) um in orientation N, on the row grid and on the M4 and M5 tracks. Every signal pin of the block, ``clk`` among them, connects through one ``BUFx2_ASAP7_75t_R`` to a top pin facing it on the same edge and layer, and each buffer is placed against the keep-out beside its pin. The rows around the block are filled with taps, endcaps and fillers up to the keep-out. Both passes of the router run on M2 to M7, and the block's own GDS is then merged into the top's layout with the kit's stream-out and checked with the kit's KLayout deck.
 
 The DRC runs on a frame of the merged layout, which is the whole top and a band of the block 5 um deep inside each edge, in 40 tiles of 25 um. Each tile is also checked with the block band alone and with the top alone, and a marker counts against the trial only if it appears in the merged tile and in neither part. The kit's cells give thousands of markers of their own with this deck, and the cut edges of the tiles give more, so an absolute count would measure the kit rather than the integration.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r07, trial at a keep-out of 0)
+   * - Figure (run r07, trial at a keep-out of 0 in run r08)
      - Value
    * - top die
      - 198.288 x 254.880 um
    * - top instances
-     - 250,981, of which 281 buffers and 246,813 fillers
+     - 250,981, buffers, taps, endcaps and fillers
    * - router markers after detailed routing
      - 0
    * - top wire, vias, nets
@@ -660,9 +660,9 @@ The DRC runs on a frame of the merged layout, which is the whole top and a band 
    * - DRC markers in the merged frame and in neither part
      - 0
 
-The smallest keep-out is therefore 0 um on every edge, so top cells can abut the outline, and top wires only need the spacing from the outline that the router keeps from the abstract's obstructions. No smaller keep-out exists for the abstract, since the obstructions cover M1 from edge to edge. The block's own cells and rails stop at the core, 1.080 um inside the west and east edges and 2.160 um inside the south and north edges. The DRC detects a top wire drawn inside the outline next to block metal (see the fault target of ``trial_drc``).
+The smallest keep-out is therefore 0 um on every edge, so top cells can abut the outline, and top wires only need the spacing from the outline that the router keeps from the abstract's obstructions. No smaller keep-out exists for the abstract, since the obstructions cover M1 from edge to edge. The DRC detects a top wire drawn inside the outline next to block metal (see the fault target of ``trial_drc``).
 
-The trial was run with three threads and took 2,996 s, of which 2,874 s was the DRC. The top's supply rails were not connected to the block's M9 straps, so the trial checks placement, routing and spacing at the outline, not the chip's grid.
+The trial was run with six threads and took 1,900 s, of which 1,780 s was the DRC. The top's supply rails were not connected to the block's M9 straps, so the trial checks placement, routing and spacing at the outline, not the chip's grid.
 
 Known limitations
 -----------------

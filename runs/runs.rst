@@ -86,3 +86,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0
      - 10,760 (7,115 hold buffers, 6.75%)
      - record r07
+   * - r08
+     - 5b6e9eb
+     - hand-off views of release 1.0.1 rebuilt on run r07's final database, no stage run again; view checks, their bad inputs, the trial integration and the own checks passed
+     - +26.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 10,760 (r07's database)
+     - record r08

@@ -143,11 +143,27 @@ FIGURES = [
     ("Estimates", "macro input hold", "macro_input_hold", r"the (\d+) ps macro input hold"),
     ("Abstract", "abstract class and size", "abstract_size", r"class ``(\w+)``, ([\d.]+) by ([\d.]+) um with its origin at \((\d+), (\d+)\)"),
     ("Abstract", "abstract pins", "abstract_pins", r"It has (\d+) pins, the (\d+) signal pins"),
-    ("Abstract", "obstructions", "obstructions", r"Its obstructions cover (M\d) to (M\d) and the threshold-voltage implant layers from \((\d+), (\d+)\) to \(([\d.]+), ([\d.]+)\)"),
-    ("Abstract", "open strip along the north edge", "open_strip", r"a strip of ([\d.]+) um along the north edge"),
+    ("Abstract", "obstructions", "obstructions",
+     r"from \((\d+), (\d+)\) to \(([\d.]+), ([\d.]+)\), on (M\d) to (M\d), on (V\d) to (V\d) and on the implant layers of the cells in use \(``(\w+)``, ``(\w+)``, ``(\w+)``, ``(\w+)``\)"),
+    ("Abstract", "notch beyond the pin", "abstract_notch", r"the pin shape grown by ([\d.]+) um on its three inner sides"),
+    ("Abstract", "notch on M4", "abstract_notch_M4", row("M4", 3)),
+    ("Abstract", "notch on M5", "abstract_notch_M5", row("M5", 3)),
+    ("Abstract", "notch against the minimum spacing", "abstract_notch_spacing", r"The notch is ([\d.]+) um and not the minimum spacing of ([\d.]+) um"),
+    ("Abstract", "least pin pitch, south and west and east", "abstract_pitch", r"narrower than the pin pitch \(([\d.]+) um on the south edge, ([\d.]+) um on the west and east edges\)"),
     ("Abstract", "supply shapes", "abstract_supplies", r"``VDD`` \((\d+) shapes\) and ``VSS`` \((\d+) shapes\)"),
     ("Abstract", "straps of the M8 and M9 mesh", "mesh_straps", r"all (\d+) straps of the M8 and M9 mesh"),
-    ("Abstract", "check-views-abstract", "abstract_check", r"It (passed) on run r07"),
+    ("Abstract", "check-views-abstract items, open parts and shapes", "abstract_check",
+     r"All (\w+) items passed on the abstract written from the final database of run r07, with (\d+) open parts checked against ([\d,]+) wire and strap shapes"),
+    ("Keep-out and trial integration", "block place in the top", "trial_place", r"places ``dclf`` at \(([\d.]+), ([\d.]+)\) um"),
+    ("Keep-out and trial integration", "DRC frame", "trial_frame", r"a band of the block (\d+) um deep inside each edge, in (\d+) tiles of (\d+) um"),
+    ("Keep-out and trial integration", "keep-out of the trial", "trial_keepout", r"trial at a keep-out of (\d+)"),
+    ("Keep-out and trial integration", "top die", "trial_die", row("top die", 1)),
+    ("Keep-out and trial integration", "top instances", "trial_instances", r"- top instances\s*\n\s+- ([\d,]+),"),
+    ("Keep-out and trial integration", "router markers", "trial_markers", row("router markers after detailed routing", 1)),
+    ("Keep-out and trial integration", "top wire, vias, nets", "trial_wire", row("top wire, vias, nets", 1)),
+    ("Keep-out and trial integration", "DRC markers of the parts", "trial_drc_parts", row("DRC markers, merged frame, block band alone, top alone", 1)),
+    ("Keep-out and trial integration", "DRC markers of the integration", "trial_drc_new", row("DRC markers in the merged frame and in neither part", 1)),
+    ("Keep-out and trial integration", "trial threads and time, DRC time", "trial_time", r"The trial was run with (\w+) threads and took ([\d,]+) s, of which ([\d,]+) s was the DRC"),
     ("Known limitations", "drc windows drawn", "drc_windows", r"drew (\d+) of the block's (\d+) windows"),
     ("Known limitations", "scan_en change window, again", "scan_enable_window_again", r"about ([\d.]+) ns before the next edge and (\d+) ps after the last"),
 ]
@@ -545,13 +561,6 @@ def own_check_reports(out, build, repository, scan):
             out.put("scan_shift_sim", f"{passed} / {passed + failed}", shift)
     out.miss("scan_shift_sim", f"count line of {os.path.join(reports, 'scan_shift_sim_final.txt')}, written by make scan-shift-sim PLACED_ODB=final.odb")
 
-    log = os.path.join(build, "logs", "views_all.log")
-    if os.path.isfile(log):
-        lines = re.findall(r"^(?:PASS|FAIL) abstract\S*:.*$", read(log), re.M)
-        if lines:
-            failed = [line for line in lines if line.startswith("FAIL")]
-            out.put("abstract_check", "passed" if not failed else f"{len(failed)} of {len(lines)} failed", log)
-    out.miss("abstract_check", f"PASS and FAIL abstract lines in {log}")
 
 
 # layout files
@@ -851,23 +860,123 @@ def abstract_figures(out, path, lef):
     out.put("abstract_size", f"{lef['class']} / {width:g} / {height:g} / {lef['origin'][0]:g} / {lef['origin'][1]:g}", path)
     signals = [name for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
     out.put("abstract_pins", f"{len(lef['pins'])} / {len(signals)}", path)
-    extents = collections.defaultdict(list)
-    for layer, rects in lef["obstructions"].items():
-        box = (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
-        extents[box].append(layer)
-    if len(extents) != 1:
-        out.miss("obstructions", f"one obstruction extent in {path}, found {len(extents)}")
+    boxes = {layer: (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
+             for layer, rects in lef["obstructions"].items()}
+    if len(set(boxes.values())) != 1:
+        out.miss("obstructions", f"one obstruction extent in {path}, found {len(set(boxes.values()))}")
         return
-    box, layers = next(iter(extents.items()))
-    metals = sorted((layer for layer in layers if re.match(r"M\d+$", layer)), key=lambda name: int(name[1:]))
-    others = sorted(layer for layer in layers if layer not in metals)
-    implants = all(re.match(r"[LRS]+VT[NP]$", layer) for layer in others) and others
-    if implants:
-        out.put("obstructions", f"{metals[0]} / {metals[-1]} / {box[0]:g} / {box[1]:g} / {box[2]:g} / {box[3]:g}", path)
-    else:
-        out.put("obstructions", f"{', '.join(metals + others)} from ({box[0]:g}, {box[1]:g}) to ({box[2]:g}, {box[3]:g})", path)
+    box = next(iter(boxes.values()))
+    metals = sorted((layer for layer in boxes if re.match(r"M\d+$", layer)), key=lambda name: int(name[1:]))
+    vias = sorted((layer for layer in boxes if re.match(r"V\d+$", layer)), key=lambda name: int(name[1:]))
+    implants = sorted(layer for layer in boxes if layer not in metals and layer not in vias)
+    out.put("obstructions", " / ".join([f"{box[0]:g}", f"{box[1]:g}", f"{box[2]:g}", f"{box[3]:g}", metals[0], metals[-1], vias[0], vias[-1]] + implants), path)
     out.put("obstruction_layers", f"{metals[0]} / {metals[-1]}", path)
-    out.put("open_strip", f"{height - box[3]:.3f}", path)
+    pitches = {}
+    for edge in ["south", "west_east"]:
+        centres = []
+        for name, pin in lef["pins"].items():
+            if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+                continue
+            layer, x0, y0, x1, y1 = pin["shapes"][0]
+            if edge == "south" and y0 <= 0.0:
+                centres.append((x0 + x1) / 2)
+            elif edge == "west_east" and x0 <= 0.0:
+                centres.append((y0 + y1) / 2)
+        centres.sort()
+        if len(centres) > 1:
+            pitches[edge] = min(round(b - a, 3) for a, b in zip(centres, centres[1:]))
+    if len(pitches) == 2:
+        out.put("abstract_pitch", f"{pitches['south']:.3f} / {pitches['west_east']:.3f}", path)
+    else:
+        out.miss("abstract_pitch", f"south and west pins in {path}")
+    lef["pin_shapes"] = {}
+    for name, pin in lef["pins"].items():
+        if pin["use"] not in ("POWER", "GROUND") and pin["shapes"]:
+            layer, x0, y0, x1, y1 = pin["shapes"][0]
+            lef["pin_shapes"].setdefault(layer, (round(x1 - x0, 3), round(y1 - y0, 3)))
+
+
+def abstract_check(out, logs, lef, repository):
+    lines = []
+    source = None
+    for log in logs:
+        if os.path.isfile(log):
+            found = re.findall(r"^(?:PASS|FAIL) [a-z_]+:.*$", read(log), re.M)
+            found = [line for line in found if re.match(r"(PASS|FAIL) (inputs|pin_plan|abstract\w*):", line)]
+            if found:
+                lines, source = found, log
+                break
+    if not lines:
+        for key in ["abstract_check", "abstract_notch", "abstract_notch_M4", "abstract_notch_M5", "abstract_notch_spacing"]:
+            out.miss(key, "PASS and FAIL lines of check-views-abstract in " + ", ".join(logs))
+        return
+    failed = [line for line in lines if line.startswith("FAIL")]
+    exposed = re.search(r"PASS abstract_exposed: (\d+) open parts .* among (\d+) wire and strap shapes", "\n".join(lines))
+    if not failed and exposed:
+        out.put("abstract_check", f"{word(len(lines))} / {exposed.group(1)} / {int(exposed.group(2)):,}", source)
+    else:
+        out.miss("abstract_check", f"{len(failed)} of {len(lines)} items failed in {source}")
+    cuts = re.search(r"PASS abstract_cuts: .*\(M4 ([\d.]+) um, M5 ([\d.]+) um\)", "\n".join(lines))
+    if cuts and cuts.group(1) == cuts.group(2) and lef and "M4" in lef.get("pin_shapes", {}) and "M5" in lef.get("pin_shapes", {}):
+        cut = float(cuts.group(1))
+        out.put("abstract_notch", f"{cut:.3f}", source)
+        west_depth, west_width = lef["pin_shapes"]["M4"]
+        south_width, south_depth = lef["pin_shapes"]["M5"]
+        out.put("abstract_notch_M4", f"west and east / {west_depth:.3f} deep, {west_width:.3f} wide / {west_depth + cut:.3f} deep, {west_width + 2 * cut:.3f} wide", source)
+        out.put("abstract_notch_M5", f"south / {south_width:.3f} wide, {south_depth:.3f} deep / {south_width + 2 * cut:.3f} wide, {south_depth + cut:.3f} deep", source)
+        tech = read(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef", "asap7_tech_1x_201209.lef"))
+        layer = re.search(r"^LAYER M4\s*$(.*?)^END M4", tech, re.M | re.S)
+        spacing = re.search(r"^\s*SPACING ([\d.]+) ;", layer.group(1), re.M) if layer else None
+        if spacing:
+            out.put("abstract_notch_spacing", f"{cut:.3f} / {float(spacing.group(1)):.3f}", source)
+        else:
+            out.miss("abstract_notch_spacing", "SPACING of M4 in the kit's technology LEF")
+    else:
+        for key in ["abstract_notch", "abstract_notch_M4", "abstract_notch_M5", "abstract_notch_spacing"]:
+            out.miss(key, f"abstract_cuts line in {source} and the pin shapes of the abstract")
+
+
+def trial_figures(out, build, logs):
+    folder = os.path.join(build, "trial")
+    trial_log = os.path.join(folder, "trial.log")
+    check_log = os.path.join(folder, "check.log")
+    drc_log = os.path.join(folder, "drc.log")
+    place = re.search(r"^trial: block at \(([\d.]+), ([\d.]+)\) um, keep-out ([\d.]+) by ([\d.]+) um, die ([\d.]+ x [\d.]+) um, (\d+) instances", read(trial_log), re.M) if os.path.isfile(trial_log) else None
+    if place:
+        out.put("trial_place", f"{place.group(1)} / {place.group(2)}", trial_log)
+        out.put("trial_die", f"{place.group(5)} um", trial_log)
+        out.put("trial_instances", f"{int(place.group(6)):,}", trial_log)
+    else:
+        for key in ["trial_place", "trial_die", "trial_instances"]:
+            out.miss(key, f"the 'trial: block at' line of {trial_log}")
+    route = re.search(r"^PASS trial_route: (\d+) markers in route_drc.rpt, (\d+) um of wire and (\d+) vias on (\d+) nets", read(check_log), re.M) if os.path.isfile(check_log) else None
+    outline = re.search(r"^PASS trial_outline: .*\(keep-out ([\d.]+) by ([\d.]+) um\)", read(check_log), re.M) if os.path.isfile(check_log) else None
+    if route:
+        out.put("trial_markers", route.group(1), check_log)
+        out.put("trial_wire", f"{int(route.group(2)):,} um, {int(route.group(3)):,} vias, {route.group(4)} nets", check_log)
+    else:
+        for key in ["trial_markers", "trial_wire"]:
+            out.miss(key, f"PASS trial_route in {check_log}")
+    if outline and float(outline.group(1)) == float(outline.group(2)):
+        out.put("trial_keepout", f"{float(outline.group(1)):g}", check_log)
+    else:
+        out.miss("trial_keepout", f"PASS trial_outline with one keep-out in {check_log}")
+    drc = re.search(r"^PASS trial_drc: (\d+) new markers in the merged frame \((\d+) merged, (\d+) block only, (\d+) top only\), (\d+) tiles of (\d+) um, block cut (\d+) um inside its outline, (\d+) s", read(drc_log), re.M) if os.path.isfile(drc_log) else None
+    if drc:
+        out.put("trial_drc_new", drc.group(1), drc_log)
+        out.put("trial_drc_parts", f"{int(drc.group(2)):,}, {int(drc.group(3)):,}, {int(drc.group(4)):,}", drc_log)
+        out.put("trial_frame", f"{drc.group(7)} / {drc.group(5)} / {drc.group(6)}", drc_log)
+    else:
+        for key in ["trial_drc_new", "trial_drc_parts", "trial_frame"]:
+            out.miss(key, f"PASS trial_drc in {drc_log}")
+    for log in logs:
+        text = read(log) if os.path.isfile(log) else ""
+        total = re.search(r"^trial: (\d+) s$", text, re.M)
+        threads = re.search(r"^trial: top with keep-out .*, (\d+) threads$", text, re.M)
+        if total and threads and drc:
+            out.put("trial_time", f"{word(int(threads.group(1)))} / {int(total.group(1)):,} / {int(drc.group(8)):,}", log, drc_log)
+            return
+    out.miss("trial_time", "the make output of trial-top, given with --check-log")
 
 
 # hand-off views and their checks
@@ -1243,6 +1352,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--views", help="folder that holds views/, views_checks/ and logs/ (default: --build)")
     parser.add_argument("--notes", help="integration notes (default: doc/integration.rst of this repository)")
+    parser.add_argument("--check-log", action="append", default=[], help="make output that holds the view checks' PASS and FAIL lines (default: logs/views_all.log)")
     arguments = parser.parse_args()
     build = arguments.build
     views_root = arguments.views or build
@@ -1270,7 +1380,7 @@ def main():
         supply_figures(out, lef_path, lef)
         abstract_figures(out, lef_path, lef)
     else:
-        for key in ["pin_shapes", "pin_tracks", "straps_VDD", "straps_VSS", "abstract_size", "abstract_pins", "obstructions", "open_strip", "abstract_supplies"]:
+        for key in ["pin_shapes", "pin_tracks", "straps_VDD", "straps_VSS", "abstract_size", "abstract_pins", "obstructions", "abstract_pitch", "abstract_supplies"]:
             out.miss(key, f"SIZE, PIN and OBS in {lef_path}")
 
     supply = power_figures(out, arguments.signoff, report_data, repository)
@@ -1284,6 +1394,8 @@ def main():
     own_check_reports(out, build, repository, scan)
     macro_hold(out, arguments.signoff, macro_pins)
     macro_input_hold(out, flow_home)
+    abstract_check(out, arguments.check_log or [os.path.join(views_root, "logs", "views_all.log")], lef, repository)
+    trial_figures(out, build, arguments.check_log)
     return report(out, notes)
 
 

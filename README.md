@@ -73,7 +73,7 @@ Other targets: `make flow` (through placement and the picture), `make backend` (
 
 ## Closed and open
 
-Closed in release 1.0: the clean `make signoff` with SIGNOFF PASS and the own checks passing (run r07), the clock-gate clock slew (21.1 ps worst against 60 ps, r06 missed it at 61.5 ps), the figure record, the hand-off views with their checks, the scan description, and the integration notes (`doc/integration.rst`, figures of run r07). `signoff/pending` is empty. These stay open, as limitations of the release:
+Closed in release 1.0.1: timing models that are never optimistic against derated flat timing, with output hold from early paths and `VDD` and `VSS` as `pg_pin` groups; an abstract with `clk` USE CLOCK, obstructions to every edge and a notch around each pin, routed to by the trial top at a keep-out of 0 um; the bad input of every view check run on the release's views (run r08). Closed in release 1.0: the clean `make signoff` with SIGNOFF PASS and the own checks passing (run r07), the clock-gate clock slew (21.1 ps worst against 60 ps, r06 missed it at 61.5 ps), the figure record, the hand-off views with their checks, the scan description, and the integration notes (`doc/integration.rst`, figures of run r07). `signoff/pending` is empty. These stay open, as limitations of the release:
 
 - A change of `scan_en` is timed in neither mode. `make scan-enable-timing` gives the window on the final database: at least 2.8 ns before the next edge and 22 ps after the last (run r07).
 - The timing models were compared with flat timing only at the hand-off SDC's port conditions (a `BUFx2_ASAP7_75t_R` driver and 10 fF). Away from them a top reads interpolations of the models' tables, which no check compares with flat timing. Their 2 ps guard was chosen after the unguarded comparison had been seen (within 1.5 ps).
