@@ -15,6 +15,7 @@ Each release is named by its commit. Tags of the same names exist where the repo
 | Release | Commit | Design database | Changed |
 |---|---|---|---|
 | 1.0 | 1e209e6 | run r07 | first signed-off release, views written by `write_timing_model` and `write_abstract_lef` |
+| 1.0.1 | 69a8536 | run r07, views of run r08 (`runs/r08_views.rst`, from a clean clone of 5b6e9eb) | timing models late and early with sign-off's derates and `pg_pin` supplies, between 0 and 3.5 ps below derated flat timing at every timed port; an abstract that a top router reaches, shown by a trial top with 0 router markers and no new DRC marker; every view check failed once on its bad input; worst-path excerpts; own-check reports that the figures script reads. The commits after 5b6e9eb change only the notes, README, run record and the figures script, which no view or check target runs. |
 
 ## Targets and results
 
