@@ -67,6 +67,8 @@ signoff: flow backend
 -include flow/backend.mk
 -include flow/views.mk
 -include flow/trial.mk
+-include flow/hold.mk
+-include flow/clock_power.mk
 -include tests/faults/faults.mk
 -include tests/faults/scan_description.mk
 
