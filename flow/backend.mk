@@ -20,7 +20,7 @@ $(FLOW_STAMPS)/clock_tree: $(FLOW_BUILD)/place.odb flow/clock_tree.tcl $(BACKEND
 $(FLOW_BUILD)/clock_tree.odb: $(FLOW_STAMPS)/clock_tree
 	$(call flow_run,clock_tree,$(OPENROAD) flow/clock_tree.tcl)
 
-$(FLOW_STAMPS)/cts: $(FLOW_BUILD)/clock_tree.odb flow/cts.tcl $(BACKEND_COMMON) FORCE
+$(FLOW_STAMPS)/cts: $(FLOW_BUILD)/clock_tree.odb flow/cts.tcl scripts/scan_reorder.tcl scripts/hold_sizing.tcl $(BACKEND_COMMON) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts
@@ -32,7 +32,7 @@ $(FLOW_STAMPS)/cts_clock: $(FLOW_BUILD)/cts.odb scripts/clock_report.tcl $(BACKE
 $(BACKEND_REPORTS)/cts_clock.txt: $(FLOW_STAMPS)/cts_clock
 	$(call flow_run,cts_clock,STAGE_ODB=cts.odb $(OPENROAD) scripts/clock_report.tcl)
 
-$(FLOW_STAMPS)/route: $(FLOW_BUILD)/cts.odb flow/route.tcl scripts/gate_feeds.tcl $(BACKEND_COMMON) FORCE
+$(FLOW_STAMPS)/route: $(FLOW_BUILD)/cts.odb flow/route.tcl scripts/gate_feeds.tcl scripts/hold_sizing.tcl $(BACKEND_COMMON) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route

@@ -211,8 +211,13 @@ foreach inst [$block getInsts] {
 puts "[llength $sram_pins] SRAM clock pins taken off the tree"
 
 # register tree
+# The tree builder's dummy loads only pad leaf nets for balance, and cost
+# area and clock power. On run r07's placement, leaving them out and driving
+# the sink clusters with BUFx6f took the tree's power at TT from 2.93 to
+# 2.51 mW, at the same skew.
+set leaf_buffer BUFx6f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_buffer $leaf_buffer -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,5 +1,7 @@
 set stage_input clock_tree.odb
 source [file dirname [info script]]/../scripts/open_corners.tcl
+source [file dirname [info script]]/../scripts/scan_reorder.tcl
+source [file dirname [info script]]/../scripts/hold_sizing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -316,6 +318,14 @@ set_false_path -setup -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# scan chain order
+# The chains were stitched by location before the tree existed, so many
+# links join flops on different branches and need hold buffers. They are
+# reordered here, ahead of every hold repair.
+reorder_scan_chains $scan_chains $reports/cts_scan_reorder.txt $reports/scan_chains_reordered.txt
+puts [exec cat $reports/cts_scan_reorder.txt]
+estimate_parasitics -placement
+
 # scan enable tree
 # Placement sees scan_en as a constant, so its net reaches this stage
 # unbuffered. Freed here, it gets its tree from the electrical repair.
@@ -327,6 +337,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+repair_hold $hold_margin_ps 8
+lassign [size_hold_buffers $hold_margin_ps $setup_margin_ps] hold_total hold_resized
+puts [format "hold after resizing %.2f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+# The resizing checks each buffer's paths and its driver's, but still left
+# a few paths under the margin on the first trial, so a second repair follows.
 repair_hold $hold_margin_ps 8
 set hold_count 0
 set hold_area 0.0
@@ -352,6 +367,8 @@ estimate_parasitics -placement
 set report [open $reports/cts.txt w]
 puts $report [format "hold buffers     %d" $hold_count]
 puts $report [format "hold area        %.1f um2 of %.1f um2 (%.2f%%)" $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+puts $report "hold resized     $hold_resized of $hold_total"
+puts $report "hold masters     [hold_buffer_masters]"
 close $report
 report_worst_slack -max > $reports/cts_slack.txt
 report_worst_slack -min >> $reports/cts_slack.txt

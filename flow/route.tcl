@@ -3,6 +3,7 @@ set stage_corners {slow typical fast}
 set ::clock_tree_built 1
 source [file dirname [info script]]/../scripts/open_corners.tcl
 source [file dirname [info script]]/../scripts/gate_feeds.tcl
+source [file dirname [info script]]/../scripts/hold_sizing.tcl
 
 set setup_margin_ps 10
 set slew_margin_percent 10
@@ -52,6 +53,12 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold $hold_margin_ps 6
+lassign [size_hold_buffers $hold_margin_ps $setup_margin_ps] hold_total hold_resized
+puts [format "hold after resizing %.2f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+# The resizing checks each buffer's paths and its driver's, but still left
+# a few paths under the margin on the first trial, so a second repair follows.
+repair_hold $hold_margin_ps 6
+puts "hold buffers resized: $hold_resized of $hold_total, [hold_buffer_masters]"
 repair_design -slew_margin $slew_margin_percent
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
