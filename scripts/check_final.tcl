@@ -105,6 +105,36 @@ check hold_buffer_area {
     [format "%d hold buffers, %.1f of %.1f um2 (%.2f%%), under 8%% required" $hold_count $hold_area $cell_area $share]
 }
 
+# A hold buffer left on a link that a reorder removed drives nothing.
+check hold_buffer_loads {
+  set idle {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    incr count
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      incr loads [llength [$output getBTerms]]
+    }
+    if {$loads == 0} {
+      lappend idle [$inst getName]
+    }
+  }
+  set text "[llength $idle] of $count hold buffers drive no pin"
+  if {[llength $idle]} {
+    append text ", such as [lindex $idle 0]"
+  }
+  result hold_buffer_loads [expr {$count > 0 && ![llength $idle]}] $text
+}
+
 proc middle_arrival {pin corner} {
   return [expr {([clock_arrival $pin $corner min] + [clock_arrival $pin $corner max]) / 2}]
 }
