@@ -44,6 +44,16 @@ proc gate_slew_table {} {
   return $slews
 }
 
+# The first ECO round renames the nets that carry the name of their driver
+# before it extracts, so the SPEF reaches the SRAM clock nets only under the
+# new names.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
 estimate_parasitics -global_routing
 set estimated [endpoint_slacks]
 set estimated_gates [gate_slew_table]
