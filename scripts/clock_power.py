@@ -240,7 +240,10 @@ def main():
     if outside_group:
         fail(f"{len(outside_group)} tree cells are not in sign-off's clock network, first {outside_group[0]}")
 
-    unannotated = sorted(name for name, row in cells.items() if row["net"] != "-" and row["wire_f"] <= 0.0)
+    # A net that reaches no pin has no wire to extract, and is listed instead.
+    idle = sorted(name for name, row in cells.items() if row["net"] != "-" and row["wire_f"] <= 0.0 and row["pin_f"] <= 0.0)
+    unannotated = sorted(name for name, row in cells.items()
+                         if row["net"] != "-" and row["wire_f"] <= 0.0 and name not in idle)
     if unannotated:
         fail(f"{len(unannotated)} clock nets have no wire capacitance in {args.spef}, first driven by {unannotated[0]}")
 
@@ -415,6 +418,8 @@ def main():
     out.append(f"its power session (GROUP clock lines of {args.groups}): {len(clock_group)} instances, exactly the")
     out.append(f"{len(cells)} cells reached from the clk port through buffers, inverters and clock gates of the final")
     out.append("database. Flops and macros stop the clock and fall in the sequential and macro groups.")
+    if idle:
+        out.append(f"{len(idle)} tree cells drive a net that reaches no pin: {', '.join(idle)}.")
     if not_clock:
         out.append(f"{len(not_clock)} driven nets of the tree lack sig type CLOCK, first {not_clock[0]}.")
     else:
