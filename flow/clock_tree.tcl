@@ -511,6 +511,38 @@ foreach name [dict keys $branches] {
   }
 }
 estimate_parasitics -placement
+# idle tree buffers
+# A trunk buffer whose registers all moved to branches drives nothing (one
+# in run r09), and is removed with its net.
+set removed 1
+set idle 0
+while {$removed} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr removed
+      incr idle
+    }
+  }
+}
+puts "$idle idle tree buffers removed"
+estimate_parasitics -placement
+
 set report [open $reports/clock_tree_branches.txt w]
 puts $report [format "%-24s %-26s %8s %8s %8s  %s" branch tap low high latest sinks]
 dict for {name branch} $branches {

@@ -63,12 +63,41 @@ repair_design -slew_margin $slew_margin_percent
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+
+# electrical repair on the final placement
+# Legalization can move a repair buffer far from its loads. On run r09's
+# development run two BUFx2 ended 94 um from theirs, at 431 and 378 ps of
+# slew against 320 ps, which no threshold-voltage swap could mend after
+# routing. The repair therefore runs again until the estimate is clean.
+proc electrical_violations {} {
+  global reports
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
+  set handle [open $reports/route_electrical.txt]
+  set count [regexp -all -line {\(VIOLATED\)$} [read $handle]]
+  close $handle
+  return $count
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -global_routing
+  set violations [electrical_violations]
+  puts "electrical violations before round $round: $violations"
+  if {$violations == 0} {
+    break
+  }
+  repair_design -slew_margin $slew_margin_percent
+  global_route -start_incremental
+  detailed_placement -max_displacement $legal_reach
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_electrical.rpt
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/route_global_slack.txt
 report_worst_slack -min >> $reports/route_global_slack.txt
 report_tns >> $reports/route_global_slack.txt
+set handle [open $reports/route_global_slack.txt a]
+puts $handle "electrical violations [electrical_violations]"
+close $handle
 
 # antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so the
