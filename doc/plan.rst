@@ -113,9 +113,11 @@ Clock, reset and scan
 
 There is one clock, ``clk``, 1.25 ns in the ``func`` mode and 10 ns in the ``shift`` mode, with both streams synchronous to it. ``rst_n`` is registered at the south edge and copied once for each of the four regions. The pin register holds ``s_axis_tready`` and ``m_axis_tvalid`` low, and the regional copy releases them, so no port accepts a transfer while the logic behind it is in reset. While the reset is active the stall is forced off, so every clock-gate enable is on, and every SRAM enable is low. Datapath registers have no reset.
 
-Every group of registers is clocked through a ``clock_gate`` (an ICG cell whose test enable is ``scan_en``), and every SRAM enable is low while ``scan_en`` is high. After the floorplan a script replaces every flip-flop with SDFHx1, and after global placement it stitches eight chains by location. SDFHx1 has only an inverted output, so the shifted data inverts at every stage of a chain.
+Every group of registers is clocked through a ``clock_gate`` (an ICG cell whose test enable is ``scan_en``), and every SRAM enable is low while ``scan_en`` is high. After the floorplan a script replaces every flip-flop with SDFHx1, and after global placement it stitches eight chains by location. Once the clock tree is built, and before any hold repair, each chain is reordered so that its links join flops whose clock paths part late. A chain keeps its flops, its ends and the location order, and each step may only take a flop up to 40 places ahead or one on the same leaf net within 15 um. SDFHx1 has only an inverted output, so the shifted data inverts at every stage of a chain.
 
-The clock enters at the south pin and feeds one tree with two branches. The register branch is built by OpenROAD's tree builder over every flip-flop and clock gate. Behind each clock gate the builder balances coarsely, so a gated subtree whose registers arrive more than 10 ps before the mean at FF gets buffers in series behind its gate, and registers far from their leaf buffer get a leaf of their own.
+The clock enters at the south pin and feeds one tree with two branches. The register branch is built by OpenROAD's tree builder over every flip-flop and clock gate, without its dummy loads and with BUFx6f driving the sink clusters. Behind each clock gate the builder balances coarsely, so a gated subtree whose registers arrive more than 10 ps before the mean at FF gets buffers in series behind its gate, and registers far from their leaf buffer get a leaf of their own.
+
+The tree stage and the route stage repair hold with the kit's delay cells (HB1xp67 to HB4xp67) at margins of 5 and 16 ps, and then resize each hold buffer to the smallest of them that still meets its margin. The route stage's margin covers the worst error of its estimate against extraction on register paths (15.2 ps in run r07).
 
 After routing, the ECO round gives a clock gate whose clock pin is slower than 50 ps at TT a clock buffer halfway along its leaf wire, repairs slew and hold on extracted parasitics, and routes the design again. Hold misses that this leaves are met by moving clock buffers of the launch side to RVT or of the capture side to LVT. The two flavours share footprint and pins, so no wire changes.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures of run r06's final database (placement, routing, slack and power, renewed with ``--only``; the rest from r05's whole sign-off run), against which the check ``record`` compares later runs.
+Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures of run r09's final database (placement, routing, slack and power, renewed with ``--only``; the rest from r05's whole sign-off run), against which the check ``record`` compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0
      - 10,760 (r07's database)
      - record r08
+   * - r09
+     - 47d3f77
+     - development run of release 1.1 from run r07's placement: tree, tree stage and route stage (in two sessions) again, both ECO rounds, finish; four slew violations left after the second round; record renewed from it
+     - +33.6
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 10,245.5
+     - record r09

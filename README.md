@@ -17,6 +17,8 @@ Each release is named by its commit. Tags of the same names exist where the repo
 | 1.0 | 1e209e6 | run r07 | first signed-off release, views written by `write_timing_model` and `write_abstract_lef` |
 | 1.0.1 | 69a8536 | run r07, views of run r08 (`runs/r08_views.rst`, from a clean clone of 5b6e9eb) | timing models late and early with sign-off's derates and `pg_pin` supplies, between 0 and 3.5 ps below derated flat timing at every timed port; an abstract that a top router reaches, shown by a trial top with 0 router markers and no new DRC marker; every view check failed once on its bad input; worst-path excerpts; own-check reports that the figures script reads. The commits after 5b6e9eb change only the notes, README, run record and the figures script, which no view or check target runs. |
 
+Main carries the flow of release 1.1, which is not released yet. It recovers the area and power that hold repair and the clock tree took in release 1.0.1, on the frozen RTL, outline, pin plan, macro placement and power grid: the scan chains are reordered on the built tree before the hold repair, every hold buffer is resized to the smallest delay cell that meets its margin, and the register tree has no dummy loads and `BUFx6f` sink-cluster buffers. Its development run r09 (`runs/r09_development.rst`) reached 4,343 hold buffers (3.08% of cell area, against 6.75% in r07), 10,245.5 um2 of cell area and 7.87 mW of cell and clock power on the workload (8.27 mW in r07), with a first ECO round that repaired nothing, and the figure record was renewed from it. It ended with four slew violations that no threshold-voltage swap could mend, so the route stage now repeats its electrical repair after the last legalization. The clean `make signoff` of the release commit has not run, and the table below is still that of release 1.0.1.
+
 ## Targets and results
 
 Figures from the whole sign-off run of run r07 (`make signoff`, commit 060bb4f), from the flow's own reports of that run, and from the project's own checks on its final database, unless the row says otherwise.
@@ -56,7 +58,7 @@ Figures from the whole sign-off run of run r07 (`make signoff`, commit 060bb4f),
 | `tests/cases/` | input and expected output beats written by `model/gen_cases.py` |
 | `tests/faults/` | bad inputs that each of the project's own checks must fail on |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the settings, the constraints by mode, and the make rules |
-| `scripts/` | scan swap and stitching, the floorplan check, the final check (Vt mix, hold buffers, SRAM clock lead, clock slew), the clock report, the scan description and shift simulation, the four-state simulation, the views' writers and checks, the CI runner, the hold estimate comparison, the scan_en change timing, the gathering of the integration notes' figures |
+| `scripts/` | scan swap and stitching, the scan chain reorder on the built tree, the hold buffer resizing, the floorplan check, the final check (Vt mix, hold buffers and their loads, SRAM clock lead, clock slew), the clock report, the hold buffer table, the clock power breakdown, the scan description and shift simulation, the four-state simulation, the views' writers and checks, the CI runner, the hold estimate comparison, the scan_en change timing, the gathering of the integration notes' figures |
 | `signoff/` | the sign-off configuration, which includes the locked limits, and the list of open misses (`pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -70,7 +72,7 @@ The test command is:
 
 It took 16 min 50 s on 12 threads on a clean clone with an empty HOME, with a backend run on the same machine (`ci: 9 passed, 0 failed`). `scripts/ci.sh` runs its steps side by side in two groups and prints each step's result and time, then the count of steps that passed and failed. The first group runs the model's self-check with the comparison of the regenerated test cases and cosine ROM, `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, its bad input, and the flow through scan stitching and detailed placement. The second group runs `signoff run --early` on the placed database, the floorplan and scan check, and two bad inputs of that check. The flow through placement takes about 15 minutes of the total, so it sets the time.
 
-Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, the two ECO rounds and finishing to the final database, DEF, netlist, SPEF and GDS, about 4 h 10 min on 8 threads when the first ECO round adds no cell, most of it in one detailed route of 2 h 15 min, in run r07), `make signoff` (every stage from a clean checkout, the whole sign-off run with `make views` and `make check-views` beside it, and the project's own checks on the final database, which run even when the sign-off run fails; 5 h 2 min on 8 threads in run r07, of which 40 minutes is the sign-off command alone, with the views beside it), `make flow-eco` and `make flow-eco-hold` (the ECO rounds: a repair on extracted parasitics with a full reroute, skipped when the only misses are hold down to -10 ps, slew or a clock-gate pin up to 70 ps, then threshold-voltage swaps on slew drivers and clock paths that keep every wire), `make hold-estimate` (hold per endpoint and each clock gate's clock-pin slew on the route stage's estimate against extraction), `make views` (the hand-off views and the scan description, see `doc/integration.rst`), `make check-views` (the views against flat timing, the die and the pin plan), `make fault-views` (each view check on a damaged copy of its view), `make trial-top` (a small top that places the abstract, routes to every pin and runs the kit's DRC deck on the merged layout, about 50 minutes, most of it DRC), `make worst-paths` (excerpts of the worst setup and hold paths of the final database), `make scan-enable-timing` (the window in which `scan_en` may change, on the final database), `make scan-shift-sim` (a shift through all eight chains against the scan description, about five minutes in Icarus), `make faults` (every bad input), `make check-final` (the project's own checks of the final database).
+Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, the two ECO rounds and finishing to the final database, DEF, netlist, SPEF and GDS, about 4 h 10 min on 8 threads when the first ECO round adds no cell, most of it in one detailed route of 2 h 15 min, in run r07), `make signoff` (every stage from a clean checkout, the whole sign-off run with `make views` and `make check-views` beside it, and the project's own checks on the final database, which run even when the sign-off run fails; 5 h 2 min on 8 threads in run r07, of which 40 minutes is the sign-off command alone, with the views beside it), `make flow-eco` and `make flow-eco-hold` (the ECO rounds: a repair on extracted parasitics with a full reroute, skipped when the only misses are hold down to -10 ps, slew or a clock-gate pin up to 70 ps, then threshold-voltage swaps on slew drivers and clock paths that keep every wire), `make hold-estimate` (hold per endpoint and each clock gate's clock-pin slew on the route stage's estimate against extraction), `make hold-table` (every hold buffer of the final database by the class of path it repairs, with each class's skew and estimate error, about 6 minutes), `make clock-power` (sign-off's clock network power by part and each clock gate's enable rate on the workload, from the outputs of `signoff run signoff/dclf.toml --only power`), `make views` (the hand-off views and the scan description, see `doc/integration.rst`), `make check-views` (the views against flat timing, the die and the pin plan), `make fault-views` (each view check on a damaged copy of its view), `make trial-top` (a small top that places the abstract, routes to every pin and runs the kit's DRC deck on the merged layout, about 50 minutes, most of it DRC), `make worst-paths` (excerpts of the worst setup and hold paths of the final database), `make scan-enable-timing` (the window in which `scan_en` may change, on the final database), `make scan-shift-sim` (a shift through all eight chains against the scan description, about five minutes in Icarus), `make faults` (every bad input), `make check-final` (the project's own checks of the final database).
 
 ## Closed and open
 
