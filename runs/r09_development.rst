@@ -291,4 +291,6 @@ Not run
 
 A global-route trial of the new route stage from r09's tree-stage database, its first session again at 8 threads, read 7 violations before the new rounds. One round repaired 11 nets with 19 buffers, and the estimate then had none, at +10.06 ps of setup and +9.16 ps of hold. The removal of idle tree buffers was tried on the clock tree stage alone from r07's placement, where it removed one buffer.
 
-The sign-off groups other than ``placement``, ``routing``, ``slack`` and ``power`` were not run on r09, and ``electrical`` would fail on its four slew violations. The views were not rebuilt on it. The route stage's new electrical rounds and the removal of idle tree buffers came after this run, so r09 does not show them, and the clean run of the release commit is the first to carry them.
+``make views check-views`` at 4 threads on r09's final database, in the same build folder, rebuilt the hand-off views and passed every view check in 50 min: the SDC 6 of 6 (largest difference 0.73 ps against flat timing), the timing models 8 of 8 (at every timed port between 1.7 and 2.5 ps below derated flat timing at SS and FF) and the abstract 10 of 10. These are not the release's views, and their bad inputs and the trial top were not run on them.
+
+The sign-off groups other than ``placement``, ``routing``, ``slack`` and ``power`` were not run on r09, and ``electrical`` would fail on its four slew violations. The route stage's new electrical rounds and the removal of idle tree buffers came after this run, so r09 does not show them, and the clean run of the release commit is the first to carry them.
