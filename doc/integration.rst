@@ -1,9 +1,9 @@
 Integration
 ===========
 
-``dclf`` is the DC reconstruction and LLF stage of one JPEG XL decode pipe, and the accelerator places one copy in each of its eight pipes. The block is a hard ASAP7 macro with one clock, a synchronous reset, a 128-bit AXI4-Stream input on the west edge, a 128-bit AXI4-Stream output on the east edge, and eight scan chains whose pins sit with the clock and reset on the south edge. Inside it holds about 73,000 cells and nine SRAM macros.
+``dclf`` is the DC reconstruction and LLF stage of one JPEG XL decode pipe, and the accelerator places one copy in each of its eight pipes. The block is a hard ASAP7 macro with one clock, a synchronous reset, a 128-bit AXI4-Stream input on the west edge, a 128-bit AXI4-Stream output on the east edge, and eight scan chains whose pins sit with the clock and reset on the south edge. Inside it holds about 70,000 cells and nine SRAM macros.
 
-The figures on this page are those of run r07, from its final database, the flow's reports on it and the whole sign-off run on it, and those of the views, their checks, the trial integration and the own checks that run r08 built and ran on the same database (release 1.0.1), unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
+The figures on this page are those of run r10 (release 1.1), from its final database, the flow's reports on it and the whole sign-off run on it, and from the views, their checks, the trial integration and the own checks built and run on the same database, unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
 
 Outline and placement
 ---------------------
@@ -12,7 +12,7 @@ Outline and placement
    :header-rows: 1
 
    * - Item
-     - Value (run r07)
+     - Value (run r10)
    * - outline
      - 181.872 x 237.600 um (43,213 um2), width by height, origin at the south-west corner
    * - core
@@ -22,7 +22,7 @@ Outline and placement
    * - orientation
      - built and checked as drawn (N)
    * - placed cells, cell area, utilization
-     - 73,437 cells, 10,760 um2, 61.0% of the core with taps and macros
+     - 69,871 cells, 10,244 um2, 59.8% of the core with taps and macros
    * - macros
      - four ``fakeram7_256x256`` along the north edge and five ``fakeram_256x64`` along the south edge, each with a 2 um halo free of cells
 
@@ -42,7 +42,7 @@ Every signal pin is a rectangle on the outline. The west and east pins are 0.096
      - Direction
      - Edge
      - Layer
-     - Centres along the edge (um, run r07)
+     - Centres along the edge (um, run r10)
    * - ``s_axis_tdata[0]`` to ``[127]``
      - in
      - west
@@ -164,12 +164,12 @@ The M5 straps also cross the macros and connect to their M4 supply pins.
 Layers
 ------
 
-Signals route on M2 to M7 and clocks on M4 to M7, and M1 carries only the cells' pins and the rails. The block's grid takes M1, M2 and M5 to M9. In run r07 the signal wire was 81,948 um on M2, 165,191 um on M3, 74,718 um on M4, 36,712 um on M5, 48,019 um on M6 and 5,410 um on M7, with none on M8 or M9. The abstract covers M1 to M9 over the whole outline, so the chip routes nothing across the block below the Pad layer, which the block does not use.
+Signals route on M2 to M7 and clocks on M4 to M7, and M1 carries only the cells' pins and the rails. The block's grid takes M1, M2 and M5 to M9. In run r10 the signal wire was 82,976 um on M2, 165,252 um on M3, 76,361 um on M4, 36,265 um on M5, 46,886 um on M6 and 5,968 um on M7, with none on M8 or M9. The abstract covers M1 to M9 over the whole outline, so the chip routes nothing across the block below the Pad layer, which the block does not use.
 
 Clock
 -----
 
-``clk`` enters at the south pin and feeds one tree. The SRAM clock pins hang on a branch of their own from the pin and lead the registers that drive them, at least 73.5 ps at FF in run r07. The tree was timed with a ``BUFx2_ASAP7_75t_R`` driving the pin. To the chip's clock tree the pin is a single sink whose insertion delay is the block's own, so the chip must deliver the edge that much earlier than at its own registers that exchange data with the block, or count the difference in its own budgets.
+``clk`` enters at the south pin and feeds one tree. The SRAM clock pins hang on a branch of their own from the pin and lead the registers that drive them, at least 74.0 ps at FF in run r10. The tree was timed with a ``BUFx2_ASAP7_75t_R`` driving the pin. To the chip's clock tree the pin is a single sink whose insertion delay is the block's own, so the chip must deliver the edge that much earlier than at its own registers that exchange data with the block, or count the difference in its own budgets.
 
 .. list-table::
    :header-rows: 1
@@ -181,48 +181,48 @@ Clock
      - Skew (ps)
      - Port registers off the mean (ps)
    * - SS, 0.63 V, 100 C
-     - 387.7
-     - 496.3
-     - 450.3
-     - 108.6
-     - 49.0
+     - 377.2
+     - 493.8
+     - 434.6
+     - 116.6
+     - 58.6
    * - TT, 0.70 V, 25 C
-     - 289.3
-     - 366.2
-     - 332.3
-     - 76.9
-     - 33.6
+     - 283.7
+     - 364.0
+     - 320.4
+     - 80.3
+     - 42.9
    * - FF, 0.77 V, 0 C
-     - 231.5
-     - 290.3
-     - 264.1
-     - 58.9
-     - 25.5
+     - 225.8
+     - 289.0
+     - 254.3
+     - 63.1
+     - 34.0
 
-These are the arrivals of the rising edge at the 10,675 register clock pins, from the flow's clock report of run r07 on its final parasitics. The last column is the largest offset from the mean among the registers on port paths, which the sign-off check holds to 62.5 ps (5% of the period). The port budgets below count from the mean arrival, which the sign-off run of r07 measured on its own extraction as 450.3 ps at SS, 336.4 ps at TT and 271.5 ps at FF. The flow's report takes its mean from its own session with all three corners loaded, which puts it up to 7 ps lower at FF. The worst clock-pin slew at TT was 35.2 ps at a register, 21.1 ps at a clock gate and 38.3 ps at a macro.
+These are the arrivals of the rising edge at the 10,675 register clock pins, from the flow's clock report of run r10 on its final parasitics. The last column is the largest offset from the mean among the registers on port paths, which the sign-off check holds to 62.5 ps (5% of the period). The port budgets below count from the mean arrival, which the sign-off run of r10 measured on its own extraction as 434.6 ps at SS, 324.5 ps at TT and 261.6 ps at FF. The flow's report takes its mean from its own session with all three corners loaded, which puts it up to 7 ps lower at FF. The worst clock-pin slew at TT was 32.9 ps at a register, 25.7 ps at a clock gate and 37.0 ps at a macro.
 
 Constraints and timing views
 ----------------------------
 
 The hand-off constraints are one stand-alone SDC file for each mode, ``dclf_func.sdc`` and ``dclf_shift.sdc``, written by ``write_sdc`` from the final database's timing session with the clock tree built. They source no script and use no variable, and their first line sets the units to ps and fF. Both define ``clk`` on the ``clk`` port with 35 ps setup and 10 ps hold uncertainty, derate cells and nets by 5% early and late and the SRAM macros by 10%, drive every input with a ``BUFx2_ASAP7_75t_R`` and load every output with 10 fF.
 
-Every port delay is referenced to the registers' mean clock arrival, as in sign-off. In the files this is a ``-reference_pin`` on the clock pin of the register whose arrival, midway between early and late, lies nearest the mean of all registers at SS and FF together (``u_smoothing.u_rows.g_macro[0].u_row.side_data[37]_reg/CLK`` in run r07). OpenSTA counts a ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early arrival.
+Every port delay is referenced to the registers' mean clock arrival, as in sign-off. In the files this is a ``-reference_pin`` on the clock pin of the register whose arrival, midway between early and late, lies nearest the mean of all registers at SS and FF together (``u_parser.column_cover[156]_reg/CLK`` in run r10). OpenSTA counts a ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (run r07)
+   * - Corner (run r10)
      - Mean register arrival
      - Reference pin, early and late
      - Midway less mean
    * - SS
-     - 450.33 ps
-     - 417.01 and 483.12 ps
-     - -0.27 ps
+     - 434.63 ps
+     - 403.04 and 466.16 ps
+     - -0.03 ps
    * - FF
-     - 271.48 ps
-     - 252.98 and 290.51 ps
-     - +0.26 ps
+     - 261.63 ps
+     - 243.90 and 279.42 ps
+     - +0.03 ps
 
 The budgets of each mode are these.
 
@@ -253,57 +253,57 @@ The budgets of each mode are these.
 
 In the ``func`` mode the chip's logic therefore has 550 ps from the clock edge at the block's registers to an input pin, and 600 ps from an output pin to its own capture edge. The block keeps the rest of the period, less the setup uncertainty, for itself, which is 665 ps from an input pin to its first register and 615 ps from its last register to an output pin. In the ``shift`` mode the tester has 4 ns on every port.
 
-In the whole sign-off run of r07 setup slack was +26.2 ps at SS in ``func`` and +5.46 ns in ``shift``, and hold slack +7.2 ps at FF in both modes, the least of all corners. Every output met its budget with at least 275.2 ps of setup slack at SS and 41.1 ps of hold slack at FF.
+In the whole sign-off run of r10 setup slack was +26.3 ps at SS in ``func`` and +5.47 ns in ``shift``, and hold slack +7.0 ps at FF in both modes, the least of all corners. Every output met its budget with at least 212.8 ps of setup slack at SS and 63.2 ps of hold slack at FF.
 
 A top that reads the Liberty models instead of the netlist has no reference pin. It counts the same budgets from the rising edge at the block's ``clk`` pin, moved by the block's insertion delay from that pin to the reference register, the late insertion for ``-max`` delays and the early one for ``-min``. In the top's SDC these are port delays with ``-reference_pin`` on the ``clk`` pin of the ``dclf`` instance. The insertion delays are those of the models' ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on ``clk``, with a ``BUFx2_ASAP7_75t_R`` driving the pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (run r07)
+   * - Corner (run r10)
      - Insertion to the reference register, late
      - Insertion, early
      - Clock slew at the pin
    * - SS
-     - 472.57 ps
-     - 409.56 ps
-     - 25.65 ps
+     - 455.61 ps
+     - 395.58 ps
+     - 25.67 ps
    * - FF
-     - 284.99 ps
-     - 248.89 ps
-     - 12.75 ps
+     - 273.90 ps
+     - 239.81 ps
+     - 12.76 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports (run r07)
+   * - Ports (run r10)
      - Delay from the ``clk`` pin
      - SS
      - FF
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``rst_n``, ``scan_en``, ``scan_in``
      - input, max
-     - 1,022.57 ps
-     - 834.99 ps
+     - 1,005.61 ps
+     - 823.90 ps
    * - ``m_axis_tready``
      - input, max
-     - 1,072.57 ps
-     - 884.99 ps
+     - 1,055.61 ps
+     - 873.90 ps
    * - every input
      - input, min
-     - 409.56 ps
-     - 248.89 ps
+     - 395.58 ps
+     - 239.81 ps
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``s_axis_tready``, ``scan_out``
      - output, max
-     - 127.43 ps
-     - 315.01 ps
+     - 144.39 ps
+     - 326.10 ps
    * - every output
      - output, min
-     - -409.56 ps
-     - -248.89 ps
+     - -395.58 ps
+     - -239.81 ps
 
 The ``shift`` mode holds ``scan_en`` at 1. With the kit's sequential Liberty, OpenSTA then passes no clock edge through the ICG cells, so every register behind a clock gate is unclocked. ``dclf_shift.sdc`` must therefore be read with a copy of the sequential libraries whose ICG clock arcs have no ``when`` condition, which ``make views`` writes to ``build/dclf/views_lib/``. The ``func`` mode reads the kit's libraries unchanged.
 
-``make check-views-sdc`` reads each file into a plain OpenROAD session with the kit's Liberty, ``final.v`` and ``final.spef``, and compares the worst setup and hold slack and every port's slack with the project's own constraints, one corner at a time. In run r07 the largest difference was 0.40 ps against a tolerance of 2 ps, which covers the choice of one reference register for both corners. With the hand-off files, setup was +26.22 ps at SS and hold +7.16 ps at FF in ``func``, and setup +5,462.10 ps at SS in ``shift``.
+``make check-views-sdc`` reads each file into a plain OpenROAD session with the kit's Liberty, ``final.v`` and ``final.spef``, and compares the worst setup and hold slack and every port's slack with the project's own constraints, one corner at a time. In run r10 the largest difference was 0.68 ps against a tolerance of 2 ps, which covers the choice of one reference register for both corners. With the hand-off files, setup was +26.30 ps at SS and hold +6.98 ps at FF in ``func``, and setup +5,466.61 ps at SS in ``shift``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -314,7 +314,7 @@ Four Liberty models describe the block in the ``func`` mode, a late one (``max``
 - Sign-off's derates (5% on cells and nets, 10% on the SRAM macros) are already in every arc, so the top must not derate the block again. After its own derates it sets ``set_timing_derate -cell_delay`` and ``-cell_check``, ``-early`` and ``-late``, to 1.0 on the ``dclf`` instance. The top's derates on its own cells and on the nets to the pins stay. Without that line the top derates the block's clock-to-output arcs a second time, and the outputs come out more pessimistic than the check below allows.
 - Port budgets count from the ``clk`` pin with the insertion delays above (see Constraints and timing views).
 
-``scripts/views_model.tcl`` writes the models from the final database with its SPEF and the hand-off ``func`` constraints, one corner in each session. It drives ``clk`` and the data inputs with ideal ramps and loads the outputs, and reads every port's setup and hold slack for each rising and falling edge. Setup and hold arcs are tables of the clock slew at ``clk`` (10 to 80 ps) and the data pin's slew (5 to 320 ps). Clock-to-output arcs and output transitions are tables of the clock slew and the output load (1 to 80 fF), late in the ``max`` model and early in the ``min`` model. Every arc is moved 2 ps toward pessimism, because without that margin the models came within 1.5 ps of flat timing on either side (run r07). An input pin's capacitance is that of its net inside the block, the larger figure in the ``max`` model and the smaller in the ``min`` model, and an output pin has none.
+``scripts/views_model.tcl`` writes the models from the final database with its SPEF and the hand-off ``func`` constraints, one corner in each session. It drives ``clk`` and the data inputs with ideal ramps and loads the outputs, and reads every port's setup and hold slack for each rising and falling edge. Setup and hold arcs are tables of the clock slew at ``clk`` (10 to 80 ps) and the data pin's slew (5 to 320 ps). Clock-to-output arcs and output transitions are tables of the clock slew and the output load (1 to 80 fF), late in the ``max`` model and early in the ``min`` model. Every arc is moved 2 ps toward pessimism, because without that margin the models came within 0.5 ps of flat timing on either side (run r10; 1.5 ps in run r07, on which the margin was chosen). An input pin's capacitance is that of its net inside the block, the larger figure in the ``max`` model and the smaller in the ``min`` model, and an output pin has none.
 
 ``scan_in`` has setup and hold arcs to ``clk`` through the first flip-flop of each chain, and ``scan_out`` has clock-to-output arcs. ``scan_en`` has no arc, because it is a constant in ``func`` mode, so shift timing is given only by ``dclf_shift.sdc`` on the netlist. The unread reserved inputs ``s_axis_tdata[115:123]`` and the constant outputs ``m_axis_tdata[80:97]``, ``m_axis_tdata[126]`` and ``m_axis_tdata[127]`` have no arc either. ``VDD`` and ``VSS`` are ``pg_pin`` groups (primary power and primary ground) with a ``voltage_map`` of 0.63 V at SS and 0.77 V at FF, and every signal pin names them as its related power and ground pins.
 
@@ -323,18 +323,18 @@ Four Liberty models describe the block in the ``func`` mode, a late one (``max``
 .. list-table::
    :header-rows: 1
 
-   * - Ports (run r07)
+   * - Ports (run r10)
      - Check
      - SS, model less flat
      - FF, model less flat
    * - 131 timed inputs
      - setup
-     - -3.5 to -2.0 ps
-     - -3.5 to -1.7 ps
+     - -2.5 to -1.9 ps
+     - -2.3 to -1.7 ps
    * - 131 timed inputs
      - hold
-     - -2.3 to -0.9 ps
-     - -2.3 to -1.0 ps
+     - -2.3 to -1.8 ps
+     - -2.3 to -1.9 ps
    * - 119 timed outputs
      - setup
      - -2.3 to -2.3 ps
@@ -344,7 +344,7 @@ Four Liberty models describe the block in the ``func`` mode, a late one (``max``
      - -1.8 to -1.8 ps
      - -1.7 to -1.7 ps
 
-A negative figure means that the model is pessimistic. The largest pessimism is 3.5 ps at SS and 3.5 ps at FF, so a top that closes a ``dclf`` port on the models loses at most that against flat timing. The check was run at the hand-off SDC's port conditions only, and away from them the models interpolate their tables, which no check compares with flat timing. ``make fault-views-liberty`` moves the early clock-to-output arc of ``m_axis_tvalid`` 5 ps later in ``dclf_slow_min.lib`` and expects the check to fail on that port's hold.
+A negative figure means that the model is pessimistic. The largest pessimism is 2.5 ps at SS and 2.4 ps at FF, so a top that closes a ``dclf`` port on the models loses at most that against flat timing. The check was run at the hand-off SDC's port conditions only, and away from them the models interpolate their tables, which no check compares with flat timing. ``make fault-views-liberty`` moves the early clock-to-output arc of ``m_axis_tvalid`` 5 ps later in ``dclf_slow_min.lib`` and expects the check to fail on that port's hold.
 
 Reset
 -----
@@ -383,7 +383,7 @@ Both streams are AXI4-Stream and synchronous to ``clk``, and a beat is transferr
      - east
      - one DC beat for each 8x8 varblock, with its smoothed X, Y and B, and coefficient beats of one channel for each larger varblock, with ``m_axis_tlast`` and the group's error bit on the last beat of each group
 
-The beat type is in bits 127 to 124 of ``tdata`` on both streams. ``s_axis_tready`` may fall in any cycle, and the block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``. The bench of the sign-off run of r07 measured 1.0 cycle per position on 8x8 varblocks and 12.0 cycles per position on 64x64 varblocks. The Interface document gives the beat formats (sections Input beats and Output beats), the grouping and the order of the output (Frames and groups, Varblocks), the errors, and the flow control (Flow control and shared resources).
+The beat type is in bits 127 to 124 of ``tdata`` on both streams. ``s_axis_tready`` may fall in any cycle, and the block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``. The bench of the sign-off run of r10 measured 1.0 cycle per position on 8x8 varblocks and 12.0 cycles per position on 64x64 varblocks. The Interface document gives the beat formats (sections Input beats and Output beats), the grouping and the order of the output (Frames and groups, Varblocks), the errors, and the flow control (Flow control and shared resources).
 
 Reference model
 ---------------
@@ -410,7 +410,7 @@ Here ``q`` is the quantized DC, ``d`` the dequantized value after chroma-from-lu
 Scan
 ----
 
-Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family on ``clk``, and all 10,675 are on eight chains. In run r07, 10,529 are ``SDFHx1_ASAP7_75t_R``, and repair resized or swapped to LVT the other 146. The chains were stitched by placement and have no lockup latches. SDFH cells have only an inverted output (``QN``), so the data inverts at every stage, and a chain of odd length returns its input inverted at ``scan_out``.
+Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family on ``clk``, and all 10,675 are on eight chains. In run r10, 10,529 are ``SDFHx1_ASAP7_75t_R``, and repair resized or swapped to LVT the other 146. The chains were stitched by placement and have no lockup latches. SDFH cells have only an inverted output (``QN``), so the data inverts at every stage, and a chain of odd length returns its input inverted at ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,7 @@ Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family
    * - Chain
      - Input
      - Output
-     - Length (run r07)
+     - Length (run r10)
      - At ``scan_out``
    * - 0
      - ``scan_in[0]``
@@ -463,7 +463,7 @@ Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family
 
 To shift, ``scan_en`` is held at 1 and ``clk`` runs at 100 MHz. Every flip-flop's ``SE`` and the test enable of every one of the 137 clock gates (``ICGx1_ASAP7_75t_R``) come from ``scan_en`` through buffers only, so in shift every gate passes the clock and no other input takes part. Each SRAM enable is held low while ``scan_en`` is 1, so the macros keep their contents. A load or unload of every chain takes 1,335 shifts. For capture ``scan_en`` is 0, the clock gates follow their functional enables, and the capture edges are timed by the ``func`` mode at 1.25 ns. The macros are not on the chains and have no test mode of their own, so their read data are unknown to an ATPG tool that does not model them.
 
-Note that both modes hold ``scan_en`` constant, so the sign-off run does not time a change of ``scan_en``. Its buffer tree reaches 10,675 ``SE`` pins, 137 clock gates and the nine SRAM enables across the block. ``make scan-enable-timing`` times a change of ``scan_en`` on the final database with its parasitics and the ``func`` constraints, without the case analysis on ``scan_en``, one corner in each session, with the change launched at the mean clock arrival like a port delay of 0. In run r07 the path from the pin to the farthest clock-gate test enable took 2,503.2 ps at SS and missed setup by 1,525.0 ps, and the nearest ``SE`` pin missed hold by 21.9 ps at FF. A change of ``scan_en`` must therefore reach the pin at least 22 ps after one edge and at least 2.8 ns before the next, so the cycle in which it changes must be at least 2.8 ns long, and a change between two cycles of 1.25 ns fails. In a 10 ns shift cycle the ``shift`` budget of 4 ns leaves 3.2 ns. The shift paths themselves are timed in the ``shift`` mode, and the least hold slack at FF (+7.2 ps, run r07) is on a chain link.
+Note that both modes hold ``scan_en`` constant, so the sign-off run does not time a change of ``scan_en``. Its buffer tree reaches 10,675 ``SE`` pins, 137 clock gates and the nine SRAM enables across the block. ``make scan-enable-timing`` times a change of ``scan_en`` on the final database with its parasitics and the ``func`` constraints, without the case analysis on ``scan_en``, one corner in each session, with the change launched at the mean clock arrival like a port delay of 0. In run r10 the path from the pin to the farthest clock-gate test enable took 2,560.9 ps at SS and missed setup by 1,587.1 ps, and the nearest ``SE`` pin missed hold by 8.1 ps at FF. A change of ``scan_en`` must therefore reach the pin at least 8 ps after one edge and at least 2.8 ns before the next, so the cycle in which it changes must be at least 2.8 ns long, and a change between two cycles of 1.25 ns fails. In a 10 ns shift cycle the ``shift`` budget of 4 ns leaves 3.2 ns. The shift paths themselves are timed in the ``shift`` mode, and the least hold slack at FF (+7.0 ps, run r10) is on a chain link.
 
 Scan description
 ~~~~~~~~~~~~~~~~
@@ -502,43 +502,43 @@ Scan description
 
 A cell's ``QN`` is the complement of the bit that it stores. The stored bit reaches ``scan_out`` inverted when ``si_inverted`` and ``scan_out_inverted`` differ.
 
-``scripts/scan_shift_sim.tcl`` reads the description and checks the netlist against it in Icarus. It shifts a random pattern into all eight chains with ``scan_en`` at 1 and the other inputs still, reads every cell's ``QN`` in 64 snapshots once the chains are full, and passes a chain only when every cell holds the bit that its position and ``si_inverted`` give and ``scan_out`` returns ``scan_in`` after ``length`` shifts with the given polarity. It also checks that every flip-flop of the netlist is on a chain and that each macro enable keeps its value. Given a netlist or database without a description, it first writes one from the same input. On the netlist of the final database of run r07, against the description written from that database, all eight chains, the flip-flop count and the macro enables passed (10 of 10 items). ``make fault-scan-description`` shows the check failing on a description with two cells swapped and one polarity turned.
+``scripts/scan_shift_sim.tcl`` reads the description and checks the netlist against it in Icarus. It shifts a random pattern into all eight chains with ``scan_en`` at 1 and the other inputs still, reads every cell's ``QN`` in 64 snapshots once the chains are full, and passes a chain only when every cell holds the bit that its position and ``si_inverted`` give and ``scan_out`` returns ``scan_in`` after ``length`` shifts with the given polarity. It also checks that every flip-flop of the netlist is on a chain and that each macro enable keeps its value. Given a netlist or database without a description, it first writes one from the same input. On the netlist of the final database of run r10, against the description written from that database, all eight chains, the flip-flop count and the macro enables passed (10 of 10 items). ``make fault-scan-description`` shows the check failing on a description with two cells swapped and one polarity turned.
 
 Power
 -----
 
-The sign-off run of r07 computed the power at TT from the activity of its workload (44.7 us of the bench's ``workload`` test at 800 MHz, 2,633 nJ).
+The sign-off run of r10 computed the power at TT from the activity of its workload (44.7 us of the bench's ``workload`` test at 800 MHz, 2,615 nJ).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW, run r07)
+     - Power (mW, run r10)
    * - clock network
-     - 3.12
+     - 2.71
    * - sequential cells
      - 2.33
    * - combinational cells
-     - 2.82
-   * - cells, the sum of the three rows above (internal 5.17, switching 3.08, leakage 0.02)
-     - 8.27
+     - 2.81
+   * - cells, the sum of the three rows above (internal 4.88, switching 2.95, leakage 0.02)
+     - 7.85
    * - SRAM macros, Liberty power (about 2.29 each)
      - 20.58
    * - SRAM macros, the specification's stated power (2 mW for each 256x64 and 5 mW for each 256x256 macro)
      - 30.00
    * - total
-     - 58.85
+     - 58.43
 
 Leakage is 1.18 mW in all, of which 1.16 mW is the macros'. The specification's stated macro power is added to the macros' own Liberty power, so the total and the drop below are pessimistic by up to the 20.58 mW of Liberty power.
 
-The static IR drop of run r07 was 2.39 mV (0.34%) on ``VDD`` and 2.52 mV (0.36%) on ``VSS``, both worst at ``u_rows.g_macro[0].u_row.u_macro`` near the south-west corner, against the specification's 3% of 0.7 V (21 mV) on each rail. The analysis took the supplies as ideal at all 16 ``VDD`` and 17 ``VSS`` M9 straps, so the drop of the chip's grid to those straps adds to these figures and must fit, with them, in whatever the chip allows for both levels.
+The static IR drop of run r10 was 2.39 mV (0.34%) on ``VDD`` and 2.51 mV (0.36%) on ``VSS``, both worst at ``u_rows.g_macro[0].u_row.u_macro`` near the south-west corner, against the specification's 3% of 0.7 V (21 mV) on each rail. The analysis took the supplies as ideal at all 16 ``VDD`` and 17 ``VSS`` M9 straps, so the drop of the chip's grid to those straps adds to these figures and must fit, with them, in whatever the chip allows for both levels.
 
 Estimates
 ---------
 
 The SRAM macros have typical-only timing and power views, so the figures that rest on them are estimates:
 
-- setup and hold slack on every path that starts or ends at a macro, at SS and FF, which timing derates by 10% for that reason (the least hold slack at SS on a path from a macro in run r07 is +10.8 ps, among the worst path of each endpoint)
+- setup and hold slack on every path that starts or ends at a macro, at SS and FF, which timing derates by 10% for that reason (the least hold slack at SS on a path from a macro in run r10 is +15.8 ps, among the worst path of each endpoint)
 - the SRAM clock lead and the 50 ps macro input hold that it covers
 - the macros' Liberty power, and therefore the total power and the IR drop
 
@@ -605,7 +605,7 @@ The obstructions cover the whole outline, from (0, 0) to (181.872, 237.6), on M1
 
 The notch is 0.072 um and not the minimum spacing of 0.024 um, because the kit's spacing table asks 0.072 um between a wide shape and any other metal on M4 and M5, and a router spaces its wires from an obstruction as from metal as wide as the obstruction. With the minimum spacing, the wire that enters a pin would be too close to the sides of its own notch. The notch is narrower than the pin pitch (0.288 um on the south edge, 0.720 um on the west and east edges), so no two notches meet.
 
-A notch exposes only metal of the pin's own net, with one exception that stays covered. The constant outputs share the net of the tie cell (see Pins), and in run r07 that net has an M4 wire just above ``m_axis_tdata[124]``, inside that pin's notch. The wire and the enclosure of its via are written as two further obstructions inside the notch, so the abstract shows every metal of another net.
+A notch exposes only metal of the pin's own net, with one exception that stays covered. The constant outputs share the net of the tie cell (see Pins), and in run r10 that net has an M4 wire just above ``m_axis_tdata[124]``, inside that pin's notch. The wire and the enclosure of its via are written as two further obstructions inside the notch, so the abstract shows every metal of another net.
 
 ``make check-views-abstract`` holds the abstract to the final database and the floorplan settings.
 
@@ -631,7 +631,7 @@ A notch exposes only metal of the pin's own net, with one exception that stays c
    * - ``abstract_exposed``
      - every open part of a layer lies in a pin notch and holds block metal of that pin's net only
 
-All ten items passed on the abstract written from the final database of run r07, with 285 open parts checked against 1,398,380 wire and strap shapes. The fault targets show each item failing on a damaged copy of the abstract.
+All ten items passed on the abstract written from the final database of run r10, with 285 open parts checked against 1,385,811 wire and strap shapes. The fault targets show each item failing on a damaged copy of the abstract.
 
 Keep-out and trial integration
 ------------------------------
@@ -643,7 +643,7 @@ The DRC runs on a frame of the merged layout, which is the whole top and a band 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r07, trial at a keep-out of 0 in run r08)
+   * - Figure (run r10, trial at a keep-out of 0)
      - Value
    * - top die
      - 198.288 x 254.880 um
@@ -656,20 +656,20 @@ The DRC runs on a frame of the merged layout, which is the whole top and a band 
    * - top wires, vias or cells inside the outline, beyond the 281 pin shapes
      - none
    * - DRC markers, merged frame, block band alone, top alone
-     - 20,795, 15,261, 5,640
+     - 20,801, 15,267, 5,640
    * - DRC markers in the merged frame and in neither part
      - 0
 
 The smallest keep-out is therefore 0 um on every edge, so top cells can abut the outline, and top wires only need the spacing from the outline that the router keeps from the abstract's obstructions. No smaller keep-out exists for the abstract, since the obstructions cover M1 from edge to edge. The DRC detects a top wire drawn inside the outline next to block metal (see the fault target of ``trial_drc``).
 
-The trial was run with six threads and took 1,900 s, of which 1,780 s was the DRC. The top's supply rails were not connected to the block's M9 straps, so the trial checks placement, routing and spacing at the outline, not the chip's grid.
+The trial was run with six threads and took 1,375 s, of which 1,289 s was the DRC. The top's supply rails were not connected to the block's M9 straps, so the trial checks placement, routing and spacing at the outline, not the chip's grid.
 
 Known limitations
 -----------------
 
-- The block is signed off by one ``make signoff`` from a clean checkout (run r07), and release 1.0 is that run's database. The limitations below stay open.
+- The block is signed off by one ``make signoff`` from a clean checkout (run r10), and release 1.1 is that run's database. The limitations below stay open.
 - The figures listed under Estimates rest on typical-only SRAM models.
 - The SRAM macros have no memory test of their own and are not on the scan chains.
-- A change of ``scan_en`` is timed in neither mode. It needs about 2.8 ns before the next edge and 22 ps after the last (see Scan).
+- A change of ``scan_en`` is timed in neither mode. It needs about 2.8 ns before the next edge and 8 ps after the last (see Scan).
 - The power and IR drop come from one workload at TT.
-- Only orientation N was built and checked, and the trial top places the block in N only. The trial top does not connect the block's supply straps. The sign-off ``drc`` check of run r07 drew 92 of the block's 456 windows.
+- Only orientation N was built and checked, and the trial top places the block in N only. The trial top does not connect the block's supply straps. The sign-off ``drc`` check of run r10 drew 92 of the block's 456 windows.
