@@ -122,20 +122,20 @@ Release 1.1 recovers the area and power that hold repair and the clock tree took
    * - R1
      - A smaller hold margin in the route stage lets hold misses below -10 ps reach extraction, and the first ECO round then adds cells and starts a full reroute of about two hours.
      - The route stage keeps its 16 ps margin for every class of path. The worst estimate errors in the hold table of run r07 are 23.5 ps on chain links, 31.6 ps on ports and 15.2 ps on register paths, so no class earns a smaller one. The area comes back from the chain order and the resizing of hold buffers instead.
-     - ``make hold-table`` on r07. The first ECO round of run r09 repaired nothing (hold +2.4 ps and setup +33.6 ps on extraction).
+     - ``make hold-table`` on r07 and r10. The first ECO round repaired nothing in run r09 (hold +2.4 ps and setup +33.6 ps on extraction) and in the clean run r10 of release 1.1 (hold +3.3 ps and setup +26.3 ps).
    * - R2
      - A power target that hold buffers and threshold voltage cannot reach. Run r05 had half the hold buffers of r07 and read only 0.07 mW less, and cell leakage is 0.02 mW in all, against the 0.25 mW to recover.
      - The power comes back from the clock network. The register tree loses the tree builder's dummy loads and drives its sink clusters with ``BUFx6f`` in place of ``BUFx12``.
-     - ``make clock-power`` on r07 and r09, and the tree trials of run r09.
+     - ``make clock-power`` on r07, r09 and r10, and the tree trials of run r09. Run r10's sign-off ``power``: 7.85 mW of cell and clock power (clock network 2.71 mW), against 8.27 mW (3.12) in r07.
    * - R3
      - A clock-tree trim takes the SRAM clock lead under 60 ps or a clock-gate clock pin over 60 ps at TT.
      - Every change lies in the clock tree stage, ahead of the lead loop of the tree stage, which derives the delay stages and the lead again on the new tree. The SRAM branch, the common delay stages at the pin and the clock-gate feeds are unchanged, and the route stage still feeds every gate pin over 35 ps on its estimate.
-     - The final check of run r09: least SRAM lead 72.5 ps at FF, worst clock pin 37.1 ps at a macro and 27.2 ps at a clock gate.
+     - The final check of run r09: least SRAM lead 72.5 ps at FF, worst clock pin 37.1 ps at a macro and 27.2 ps at a clock gate. The final check of run r10: 74.0 ps, and 37.0 ps at a macro (25.7 ps at a clock gate in the flow's clock report).
    * - R4
      - A reorder by clock arrival alone strings together flops of distant leaf groups, and the scan wire across the block lengthens the detailed route.
      - The reorder keeps each chain's flops, ends and location order, and looks only 40 places ahead, or within 15 um on the same leaf net.
-     - The tree stage's reorder report of run r09: 3,657 um more link length (22,085 to 25,742 um between flop centres). The routed wire of r09 came to 416,587 um, 1.1% over r07's 411,998 um.
+     - The tree stage's reorder report of run r09: 3,657 um more link length (22,085 to 25,742 um between flop centres). The routed wire of r09 came to 416,587 um, 1.1% over r07's 411,998 um, and that of r10 to 413,707 um, 0.4% over, with 22,085 to 25,755 um of link length.
    * - R5
      - A reorder after the hold repair leaves the buffers of the old links with no load, still counted and still taking area.
      - The reorder runs in the tree stage before the first hold repair, and removes any buffer of an old link that then drives nothing.
-     - The final check's ``hold_buffer_loads`` item: 0 of 4,343 hold buffers without a load in run r09. ``make fault-hold-load`` fails it on a copy of r07's database with one buffer's load moved to its input net.
+     - The final check's ``hold_buffer_loads`` item: 0 of 4,343 hold buffers without a load in run r09, and 0 of 4,352 in run r10. ``make fault-hold-load`` fails it on a copy of r07's database with one buffer's load moved to its input net.

@@ -106,3 +106,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0
      - 10,245.5
      - record r09
+   * - r10
+     - bcd45ce
+     - clean ``make signoff`` of release 1.1 in one launch of 4 h 3 min: routed, first ECO round with nothing to repair, no swap in the second, finished, whole sign-off run (SIGNOFF PASS), views, own checks passed; ``--release`` on the same database; figures from the sign-off run
+     - +26.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 10,243.7 (4,352 hold buffers, 3.08%)
+     - record r10
