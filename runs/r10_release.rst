@@ -262,7 +262,7 @@ Not run or left open
 
 On the same database and in the same clone, after or beside ``make signoff``: ``make hold-table RUN_NAME=r10`` (the table above, 10 min at 4 threads), ``make clock-power CLOCK_RUN=r10`` on the outputs of the sign-off run of ``make signoff``, ``make scan-enable-timing`` (a change of ``scan_en`` must reach the pin at least 2.8 ns before the next edge and 8.1 ps after an edge; r07: 2.8 ns and 21.9 ps), ``make worst-paths RUN_NAME=r10`` (``runs/reports/r10_path_*.txt``), ``make trial-top`` at 6 threads (1,375 s: 0 router markers, no top shape inside the outline, 0 new DRC markers in the merged frame, with 20,801 merged, 15,267 block-only and 5,640 top-only markers), ``make fault-views``, ``make fault-trial-outline fault-trial-drc`` and ``make fault-hold-load``. Every bad input failed its item as expected: the seven view faults in 27 min 19 s (``sdc_func_slow``, ``liberty_slow``, ``abstract_pins``, ``abstract_clock``, ``abstract_edges``, ``abstract_cuts``, ``abstract_exposed``), the two trial faults in 284 s (``trial_route`` and ``trial_outline``, then ``trial_drc`` with 2 new M4.S.1 markers), and the hold-buffer load fault in 200 s (1 of 4,352 hold buffers without a load). ``scripts/integration_figures.py`` found all 151 figures of the integration notes in this run's files with the notes' values (``runs/reports/r10_figures.txt``), after the notes were brought to this run.
 
-``make ci`` on a clean clone of release 1.0.1's commit 69a8536 with an empty HOME, at 4 threads beside this run, gave ``ci: 9 passed, 0 failed`` in 15 min 17 s. Release 1.0.1's backend was not built again.
+``make ci`` on a clean clone of release 1.0.1's commit 69a8536 with an empty HOME, at 4 threads beside this run, gave ``ci: 9 passed, 0 failed`` in 15 min 17 s. Release 1.0.1's backend was not built again. ``.ci/run`` on a clean clone of commit 4fe2e6a, which carries this record, with an empty HOME gave ``ci: 9 passed, 0 failed`` in 15 min 20 s.
 
 Left open, as seen in this run:
 

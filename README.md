@@ -73,7 +73,7 @@ The test command is:
 
     make ci
 
-It took 16 min 50 s on 12 threads on a clean clone with an empty HOME, with a backend run on the same machine (`ci: 9 passed, 0 failed`). `scripts/ci.sh` runs its steps side by side in two groups and prints each step's result and time, then the count of steps that passed and failed. The first group runs the model's self-check with the comparison of the regenerated test cases and cosine ROM, `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, its bad input, and the flow through scan stitching and detailed placement. The second group runs `signoff run --early` on the placed database, the floorplan and scan check, and two bad inputs of that check. The flow through placement takes about 15 minutes of the total, so it sets the time.
+It took 15 min 20 s on 12 threads (`.ci/run`) on a clean clone of commit 4fe2e6a with an empty HOME, on an otherwise idle machine (`ci: 9 passed, 0 failed`). `scripts/ci.sh` runs its steps side by side in two groups and prints each step's result and time, then the count of steps that passed and failed. The first group runs the model's self-check with the comparison of the regenerated test cases and cosine ROM, `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, its bad input, and the flow through scan stitching and detailed placement. The second group runs `signoff run --early` on the placed database, the floorplan and scan check, and two bad inputs of that check. The flow through placement takes about 15 minutes of the total, so it sets the time.
 
 Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, the two ECO rounds and finishing to the final database, DEF, netlist, SPEF and GDS, about 3 h 3 min on 8 threads when the first ECO round adds no cell, most of it in one detailed route of 1 h 48 min, in run r10), `make signoff` (every stage from a clean checkout, the whole sign-off run with `make views` and `make check-views` beside it, and the project's own checks on the final database, which run even when the sign-off run fails; 4 h 3 min on 8 threads in run r10, of which 27 minutes is the sign-off command alone, with the views beside it), `make flow-eco` and `make flow-eco-hold` (the ECO rounds: a repair on extracted parasitics with a full reroute, skipped when the only misses are hold down to -10 ps, slew or a clock-gate pin up to 70 ps, then threshold-voltage swaps on slew drivers and clock paths that keep every wire), `make hold-estimate` (hold per endpoint and each clock gate's clock-pin slew on the route stage's estimate against extraction), `make hold-table` (every hold buffer of the final database by the class of path it repairs, with each class's skew and estimate error, about 6 minutes), `make clock-power` (sign-off's clock network power by part and each clock gate's enable rate on the workload, from the outputs of `signoff run signoff/dclf.toml --only power`), `make views` (the hand-off views and the scan description, see `doc/integration.rst`), `make check-views` (the views against flat timing, the die and the pin plan), `make fault-views` (each view check on a damaged copy of its view), `make trial-top` (a small top that places the abstract, routes to every pin and runs the kit's DRC deck on the merged layout, about 50 minutes, most of it DRC), `make worst-paths` (excerpts of the worst setup and hold paths of the final database), `make scan-enable-timing` (the window in which `scan_en` may change, on the final database), `make scan-shift-sim` (a shift through all eight chains against the scan description, about five minutes in Icarus), `make faults` (every bad input), `make check-final` (the project's own checks of the final database).
 
