@@ -135,7 +135,7 @@ $(ECO_BUILD)/eco_place.odb: $(ECO_BUILD)/stamps/place
 	$(call eco_run,place,$(OPENROAD) eco/place.tcl)
 
 # routing of the changed nets with every other net's wiring held
-$(ECO_BUILD)/stamps/route: $(ECO_BUILD)/eco_place.odb $(ECO_BUILD)/eco_nets.txt eco/route.tcl eco/route_held.tcl eco/compare_def.py flow/settings.tcl FORCE
+$(ECO_BUILD)/stamps/route: $(ECO_BUILD)/eco_place.odb $(ECO_BUILD)/eco_nets.txt eco/route.tcl eco/route_held.tcl eco/route_check.tcl eco/compare_def.py flow/settings.tcl FORCE
 	$(call flow_stamp)
 
 $(ECO_BUILD)/eco_route.odb $(ECO_BUILD)/eco_route.def $(ECO_BUILD)/eco_route.spef &: $(ECO_BUILD)/stamps/route

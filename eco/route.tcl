@@ -136,18 +136,35 @@ proc splice {path skip} {
   close $handle
 }
 
+# nets named in the router's markers at the end of a pass, but for the
+# supply nets, which are never routed here
+proc marker_nets {pass} {
+  global reports block
+  set found {}
+  if {[file exists $reports/eco_route_drc_$pass.rpt]} {
+    set handle [open $reports/eco_route_drc_$pass.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {$name ni $found} {
+        lappend found $name
+      }
+    }
+    close $handle
+  }
+  return $found
+}
+
 set listed [llength $names]
+set passes {}
 set second {}
 lassign [route_pass 1 $build/eco_place.def $build/eco_nets.txt] failed message
+lappend passes 1
 set last_pass 1
-if {$failed && [file exists $reports/eco_route_drc_1.rpt] && [file exists $build/eco_wires_1.txt]} {
-  set handle [open $reports/eco_route_drc_1.rpt]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-    if {$name ni $second} {
-      lappend second $name
-    }
-  }
-  close $handle
+if {$failed && [file exists $build/eco_wires_1.txt]} {
+  set second [marker_nets 1]
 }
 if {[llength $second]} {
   puts "pass 1 left markers on [llength $second] nets, routed again in pass 2: $second"
@@ -169,9 +186,9 @@ if {[llength $second]} {
   puts $handle [join $second \n]
   close $handle
   lassign [route_pass 2 $build/eco_pass1.def $build/eco_nets_pass2.txt] failed message
+  lappend passes 2
   set last_pass 2
 }
-file copy -force $build/logs/eco_route_held_pass$last_pass.log $build/logs/eco_route_held.log
 
 proc iteration_counts {path} {
   set handle [open $path]
@@ -183,53 +200,62 @@ proc iteration_counts {path} {
   }
   return $counts
 }
-set first_iterations [iteration_counts $build/logs/eco_route_held_pass1.log]
-set iterations [iteration_counts $build/logs/eco_route_held_pass$last_pass.log]
-set key {}
-foreach pass [lsort -unique [list 1 $last_pass]] {
-  set handle [open $build/logs/eco_route_held_pass$pass.log]
-  set log [read $handle]
-  close $handle
-  foreach {line a b c d e} [regexp -all -inline -line {^(step .*|held nets .*|cells wholly .*|kept nets .*|routing region .*|router markers .*|\[(INFO|WARNING|ERROR) (DRT-(0157|0198|0199|0267|1231|0[0-9]{3})|GRT-(0018|0096|0101|0103|0115|0116|0119|0211|0228|0229|0230))\].*)$} $log] {
-    lappend key "pass $pass: $line"
-  }
-}
 
 proc write_report {status} {
-  global reports names listed iterations first_iterations second times key changed_count last_pass
+  global reports names listed passes second times build checks
   set handle [open $reports/eco_route.txt w]
   puts $handle "status          $status"
   puts $handle "nets listed     $listed"
   puts $handle "nets routed     [llength $names] (with kept nets at pins of new cells)"
-  if {[info exists changed_count]} {
-    puts $handle "wires changed   $changed_count (list in eco_route_changed.txt)"
+  if {[info exists ::changed_count]} {
+    puts $handle "wires changed   $::changed_count (list in eco_route_changed.txt)"
   }
-  puts $handle "markers by iteration, pass 1  [join $first_iterations { }]"
-  puts $handle "nets in its markers           [llength $second]: $second"
-  if {$last_pass == 2} {
-    puts $handle "markers by iteration, pass 2  [join $iterations { }]"
+  foreach pass $passes {
+    set path $build/logs/eco_route_held_pass$pass.log
+    set counts [expr {[file exists $path] ? [iteration_counts $path] : {}}]
+    puts $handle "markers by iteration, pass $pass  [join $counts { }]"
+    if {$pass == 1} {
+      puts $handle "nets in its markers           [llength $second]: $second"
+    }
+  }
+  foreach check $checks {
+    puts $handle "check $check"
   }
   foreach pair $times {
     puts $handle [format "time %-12s %8.1f s" {*}$pair]
   }
   puts $handle "\nrouter log"
-  foreach line $key {
-    puts $handle "  $line"
+  foreach pass $passes {
+    set path $build/logs/eco_route_held_pass$pass.log
+    if {![file exists $path]} {
+      continue
+    }
+    set handle_log [open $path]
+    set log [read $handle_log]
+    close $handle_log
+    foreach {line a b c d e} [regexp -all -inline -line {^(step .*|held nets .*|held wire .*|cells wholly .*|kept nets .*|routing region .*|router markers .*|\[(INFO|WARNING|ERROR) (DRT-(0157|0198|0199|0267|1231|0[0-9]{3})|GRT-(0018|0096|0101|0103|0115|0116|0119|0211|0228|0229|0230))\].*)$} $log] {
+      puts $handle "  pass $pass: $line"
+    }
   }
   close $handle
 }
 
-set routed_union [dict create]
-set scratch_args {}
-foreach pass [lsort -unique [list 1 $last_pass]] {
-  if {[file exists $build/eco_nets_routed_$pass.txt]} {
-    foreach name [read_names $build/eco_nets_routed_$pass.txt] {
-      dict set routed_union $name $pass
+proc routed_by_pass {} {
+  global build passes
+  set union [dict create]
+  foreach pass $passes {
+    if {[file exists $build/eco_nets_routed_$pass.txt]} {
+      foreach name [read_names $build/eco_nets_routed_$pass.txt] {
+        dict set union $name $pass
+      }
     }
   }
+  return $union
 }
-set names [dict keys $routed_union]
 
+set checks {}
+set routed_union [routed_by_pass]
+set names [dict keys $routed_union]
 if {$failed} {
   write_report "FAIL scratch session: [lindex [split $message \n] end]"
   puts [exec cat $reports/eco_route.txt]
@@ -239,7 +265,235 @@ if {$failed} {
 step splice {
   splice $build/eco_wires_$last_pass.txt [dict create]
 }
-foreach pass [lsort -unique [list 1 $last_pass]] {
+set iterations [iteration_counts $build/logs/eco_route_held_pass$last_pass.log]
+
+# held-wire check
+# Against special wiring the router does not apply the corner-spacing rule
+# of M2 and M3 (LEF58_CORNERSPACING): in run r11 the scratch route ended
+# with 0 markers, and the sign-off's routing check then found 125
+# corner-spacing violations, each between a rerouted net and a held one.
+# The spliced database, where every net is regular again, is written and
+# checked by the router's own checker over the routing region, in a
+# session of its own. The rerouted nets of each marker between a rerouted
+# net and a second net are routed once more in a further pass, in which
+# the held nets of every marker so far and every other net that the ECO
+# rerouted are held as obstructions, which the checker sees, and all other
+# wiring as special wiring, and the check repeats, at most five rounds.
+# Such a pass routes only the union of the
+# rerouted nets' pin boxes grown by 3 um, and a pass that ends with router
+# markers is followed by one on the nets that they name, as after pass 1.
+# Tried in development on run r11's route: routing both nets of each
+# marker again took the markers from 127 to 63 in a round of 15 minutes,
+# since the second net is then as blind to the rule as the first; a
+# routing blockage over each marker instead left shorts at pins that no
+# iteration cleared; and every held net as obstructions in the first pass
+# took twice the memory of special wiring (20 GB at 6 threads) and stopped
+# at 38 router markers from the joints between held pieces. Markers that
+# name a rerouted net alone (end-of-line keep-out, spacing to a pin's
+# shape) are counted and left alone: the scratch route checks those rules
+# itself, and the sign-off's routing check does not report them.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {10 * $dbu}]
+proc routing_region {} {
+  global block names reach
+  set region {}
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      if {![llength $region]} {
+        set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lassign $region x1 y1 x2 y2
+      set region [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+  }
+  set die [$block getDieArea]
+  lassign $region x1 y1 x2 y2
+  return [list [expr {max([$die xMin], $x1 - $reach)}] [expr {max([$die yMin], $y1 - $reach)}] \
+    [expr {min([$die xMax], $x2 + $reach)}] [expr {min([$die yMax], $y2 + $reach)}]]
+}
+
+proc run_check {round} {
+  global build thread_count eco_folder times reports
+  set report $reports/eco_route_check_$round.rpt
+  file delete $report
+  step check_db$round {
+    write_db $build/eco_check.odb
+  }
+  set start [clock milliseconds]
+  set failed [catch {
+    exec env ECO_BUILD=$build THREADS=$thread_count CHECK_ODB=$build/eco_check.odb \
+      CHECK_BOX=[routing_region] CHECK_REPORT=$report \
+      openroad -no_init -exit $eco_folder/route_check.tcl > $build/logs/eco_route_check_$round.log 2>@1
+  } message]
+  lappend times [list check$round [expr {([clock milliseconds] - $start) / 1000.0}]]
+  if {$failed} {
+    error "held-wire check $round failed: [lindex [split $message \n] end], see $build/logs/eco_route_check_$round.log"
+  }
+  set handle [open $build/logs/eco_route_check_$round.log]
+  set log [read $handle]
+  close $handle
+  if {![regexp -line {^check markers (\d+) } $log -> count]} {
+    error "held-wire check $round wrote no marker count, see $build/logs/eco_route_check_$round.log"
+  }
+  set markers {}
+  if {[file exists $report]} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set entries [regexp -all -inline -line {^violation type: .*$} $text]
+    foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+      set nets {}
+      foreach source [split [string trim $sources] " "] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+      lappend markers [list $type $layer [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $::dbu)}}] $nets]
+    }
+    if {[llength $markers] != [llength $entries]} {
+      error "held-wire check $round: [llength $entries] markers in $report, [llength $markers] parsed"
+    }
+  }
+  if {[llength $markers] != $count} {
+    error "held-wire check $round counted $count markers, its report holds [llength $markers]"
+  }
+  return $markers
+}
+
+set round 0
+set check_failed {}
+set check_reach 3
+set watched [dict create]
+while 1 {
+  incr round
+  set markers [run_check $round]
+  set again {}
+  set pairs 0
+  set single 0
+  set types [dict create]
+  foreach marker $markers {
+    lassign $marker type layer box nets
+    set rerouted [lmap name $nets {expr {[dict exists $routed_union $name] ? $name : [continue]}}]
+    if {![llength $rerouted]} {
+      continue
+    }
+    if {[llength $nets] < 2} {
+      incr single
+      continue
+    }
+    incr pairs
+    dict incr types "$type/$layer"
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        error "held-wire check $round names $name, which is not a regular net of the design"
+      }
+      if {$name in $rerouted} {
+        if {$name ni $again} {
+          lappend again $name
+        }
+      } else {
+        dict set watched $name 1
+      }
+    }
+  }
+  lappend checks "round $round: [llength $markers] markers in the region, $pairs between a rerouted and a second net ([join [lmap {k v} $types {list $k $v}] {, }]), $single naming a rerouted net alone"
+  if {![llength $again]} {
+    break
+  }
+  if {$round > 5} {
+    set check_failed "$pairs markers between a rerouted and a second net after five rounds"
+    break
+  }
+  set pass [expr {$last_pass + 1}]
+  step again$round {
+    foreach name $again {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    write_def $build/eco_pass$last_pass.def
+  }
+  set handle [open $build/eco_nets_pass$pass.txt w]
+  puts $handle [join $again \n]
+  close $handle
+  set obstruct [dict keys $watched]
+  foreach name [dict keys $routed_union] {
+    if {$name ni $again} {
+      lappend obstruct $name
+    }
+  }
+  set handle [open $build/eco_obstruct_pass$pass.txt w]
+  puts $handle [join $obstruct \n]
+  close $handle
+  puts "held-wire check $round: $pairs markers, [llength $again] rerouted nets routed again in pass $pass, [llength $obstruct] other nets as obstructions"
+  set ::env(ROUTE_REACH) $check_reach
+  set ::env(ROUTE_OBSTRUCT) $build/eco_obstruct_pass$pass.txt
+  set ::env(ROUTE_END_ITER) 6
+  lassign [route_pass $pass $build/eco_pass$last_pass.def $build/eco_nets_pass$pass.txt] failed message
+  lappend passes $pass
+  set last_pass $pass
+  set marked [marker_nets $pass]
+  if {$failed && [llength $marked] && [file exists $build/eco_wires_$pass.txt]} {
+    # as after pass 1: the nets in the router's last markers once more
+    set again_pass [expr {$pass + 1}]
+    puts "pass $pass left markers on [llength $marked] nets, routed again in pass $again_pass: $marked"
+    set skip [dict create]
+    foreach name $marked {
+      dict set skip $name 1
+    }
+    step splice$pass {
+      splice $build/eco_wires_$pass.txt $skip
+      foreach name $marked {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      write_def $build/eco_pass$pass.def
+    }
+    set handle [open $build/eco_nets_pass$again_pass.txt w]
+    puts $handle [join $marked \n]
+    close $handle
+    lassign [route_pass $again_pass $build/eco_pass$pass.def $build/eco_nets_pass$again_pass.txt] failed message
+    lappend passes $again_pass
+    set last_pass $again_pass
+  }
+  unset ::env(ROUTE_REACH) ::env(ROUTE_OBSTRUCT) ::env(ROUTE_END_ITER)
+  set routed_union [routed_by_pass]
+  set names [dict keys $routed_union]
+  # Markers left by the pass on the nets of its markers are spliced in and
+  # judged by the next round of the check, on the real geometry: against
+  # obstructions the router also reports end-of-line keep-outs at joints
+  # between the pieces of one held wire, which that wire does not have.
+  set log_tail ""
+  if {[file exists $build/logs/eco_route_held_pass$last_pass.log]} {
+    set handle [open $build/logs/eco_route_held_pass$last_pass.log]
+    set log_tail [lindex [split [string trim [read $handle]] \n] end]
+    close $handle
+  }
+  if {$failed && [regexp {router markers after the ECO route} $log_tail] && [file exists $build/eco_wires_$last_pass.txt]} {
+    set left [lindex [iteration_counts $build/logs/eco_route_held_pass$last_pass.log] end]
+    lappend checks "pass $last_pass: $left router markers left to the next round of the check"
+    set failed 0
+  }
+  if {$failed} {
+    write_report "FAIL scratch session: [lindex [split $message \n] end]"
+    puts [exec cat $reports/eco_route.txt]
+    error "scratch route failed, see $build/logs/eco_route_held_pass$last_pass.log"
+  }
+  step splice$last_pass {
+    splice $build/eco_wires_$last_pass.txt [dict create]
+  }
+}
+file copy -force $build/logs/eco_route_held_pass$last_pass.log $build/logs/eco_route_held.log
+
+foreach pass $passes {
   set handle [open $build/eco_nets_scratch_$pass.txt w]
   dict for {name from} $routed_union {
     if {$from == $pass} {
@@ -316,10 +570,13 @@ if {$failed} {
   lappend problems "DEF comparison: [lindex [split [string trim $compare] \n] end]"
 }
 if {[llength $iterations] == 0 || [lindex $iterations end] != 0} {
-  lappend problems "router ended with [lindex $iterations end] markers"
+  lappend problems "router ended with [lindex $iterations end] markers ahead of the held-wire check"
 }
 if {[llength $unrouted]} {
   lappend problems "[llength $unrouted] listed nets unrouted: [lrange $unrouted 0 9]"
+}
+if {$check_failed ne ""} {
+  lappend problems "held-wire check: $check_failed"
 }
 if {[llength $open_pins]} {
   lappend problems "[llength $open_pins] pins of rerouted nets not reached: [lrange $open_pins 0 9]"
