@@ -278,7 +278,11 @@ set iterations [iteration_counts $build/logs/eco_route_held_pass$last_pass.log]
 # net and a second net are routed once more in a further pass, in which
 # the held nets of every marker so far and every other net that the ECO
 # rerouted are held as obstructions, which the checker sees, and all other
-# wiring as special wiring, and the check repeats, at most five rounds.
+# wiring as special wiring, and the check repeats, at most five rounds. A
+# rerouted net that an earlier round already routed again brings the
+# second net of its marker into the pass too, as a regular net: in
+# development one net kept a metal-spacing marker against an obstruction
+# through three rounds.
 # Such a pass routes only the union of the
 # rerouted nets' pin boxes grown by 3 um, and a pass that ends with router
 # markers is followed by one on the nets that they name, as after pass 1.
@@ -368,6 +372,7 @@ set round 0
 set check_failed {}
 set check_reach 3
 set watched [dict create]
+set again_before [dict create]
 while 1 {
   incr round
   set markers [run_check $round]
@@ -387,12 +392,20 @@ while 1 {
     }
     incr pairs
     dict incr types "$type/$layer"
+    # a rerouted net that an earlier round already routed again brings
+    # the marker's second net into the pass as well, as a regular net
+    set both 0
+    foreach name $rerouted {
+      if {[dict exists $again_before $name]} {
+        set both 1
+      }
+    }
     foreach name $nets {
       set net [$block findNet $name]
       if {$net eq "NULL" || [$net isSpecial]} {
         error "held-wire check $round names $name, which is not a regular net of the design"
       }
-      if {$name in $rerouted} {
+      if {$name in $rerouted || $both} {
         if {$name ni $again} {
           lappend again $name
         }
@@ -422,11 +435,14 @@ while 1 {
   set handle [open $build/eco_nets_pass$pass.txt w]
   puts $handle [join $again \n]
   close $handle
-  set obstruct [dict keys $watched]
-  foreach name [dict keys $routed_union] {
-    if {$name ni $again} {
+  set obstruct {}
+  foreach name [concat [dict keys $watched] [dict keys $routed_union]] {
+    if {$name ni $again && $name ni $obstruct} {
       lappend obstruct $name
     }
+  }
+  foreach name $again {
+    dict set again_before $name 1
   }
   set handle [open $build/eco_obstruct_pass$pass.txt w]
   puts $handle [join $obstruct \n]
