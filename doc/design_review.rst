@@ -156,7 +156,7 @@ Release 1.2 adds predictor selections 6 and 7 to the database of release 1.1 as 
    * - E1
      - Routing only the touched nets fails on this router. The ECO round of release 1.0 kept the untouched wires and reported 686,075 and 691,221 markers (runs r04 and r05) at 30% of its first pass, and a full reroute takes about two hours, beyond the time that one ``make signoff`` may take.
      - The untouched nets become special wiring in a scratch session from the patched DEF, cropped to 10 um around the pins to route. Kept nets whose M1 or M2 metal covers a pin of a new cell are routed too, and a second pass routes the nets named in the first pass's markers. The wiring is encoded back into the patched database, and every held net is compared with its DEF entry.
-     - The route step of run r11 on run r10's database: 915 changed nets and 534 kept nets routed, 0 router markers after the second pass, every one of 70,601 held nets identical, 18 min 5 s. The ECO stage took 24 min 35 s at 8 threads, and no full reroute was needed. The sign-off ``routing`` and ``drc`` checks of r11 still found 125 and 90 corner-to-corner spacing violations between rerouted and neighbouring wires, which the router does not check against special wiring. They are open.
+     - The route step of run r11 on run r10's database: 915 changed nets and 534 kept nets routed, 0 router markers after the second pass, every one of 70,601 held nets identical, 18 min 5 s. The ECO stage took 24 min 35 s at 8 threads, and no full reroute was needed. The sign-off ``routing`` and ``drc`` checks of r11 still found 125 and 90 corner-to-corner spacing violations between rerouted and neighbouring wires, which the router does not check against special wiring. They are open. Run r12 found the cause (the router's checker finds 0 of 36 such violations in a window against special wiring, and all of them against obstructions) and added a check of the spliced wiring with the router's checker and further passes with the markers' held nets as obstructions; on r12's ECO the markers between a rerouted and a second net went from 127 to 0 in five rounds with every held net unchanged, and the ECO's sign-off then found no corner-spacing violation in ``routing`` or ``drc``; the ECO stage then takes about 54 minutes at 8 threads, against 30 allowed.
    * - E2
      - The finish stage fills every free site, so with every cell locked there is no site for the patch, and a removed filler or a new flip-flop fails a ``[frozen]`` keep.
      - Fillers within 1.5 um of the new cells' places are removed and the gaps are filled again after legalization. Existing cells change only by threshold-voltage swaps of the same footprint. The six new flip-flops are listed under ``except`` with their reason. The fillers are not listed, because the ``frozen`` check counts no filler as a placement change and fails an exception that matches nothing.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures of run r09's final database (placement, routing, slack and power, renewed with ``--only``; the rest from r05's whole sign-off run), against which the check ``record`` compares later runs.
+Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures of run r09's final database (placement, routing, slack and power, renewed with ``--only``; the rest from r05's whole sign-off run), against which the check ``record`` compares later runs; its rows of ``dclf_eco`` were written by ``signoff run signoff/dclf_eco.toml --record`` in run r12.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +126,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 125 (routing), 90 (kit deck)
      - 10,330.0 (693 cells added)
      - record r11
+   * - r12
+     - 5b7bbc4, 8378fd9, 70139d7
+     - release 1.1's backend from a clean clone of 5b7bbc4 (3 h 4 min), then ``make signoff`` of 8378fd9 on it: release 1.1's sign-off (SIGNOFF PASS), views and own checks passed, the ECO's route step stopped after five rounds of its held-wire check; 70139d7's route step on that patched database in development (markers 127 to 0), swaps, finish and the ECO's sign-off, which failed only on pending rows that no longer failed; own checks passed; record of ``dclf_eco`` written; figures from the ECO's sign-off run
+     - +26.3
+     - 0
+     - +7.0
+     - 0
+     - 0 (routing and kit deck)
+     - 10,330 (693 cells added)
+     - record r12

@@ -18,7 +18,7 @@ Each release is named by its commit. Tags of the same names exist where the repo
 | 1.0.1 | 69a8536 | run r07, views of run r08 (`runs/r08_views.rst`, from a clean clone of 5b6e9eb) | timing models late and early with sign-off's derates and `pg_pin` supplies, between 0 and 3.5 ps below derated flat timing at every timed port; an abstract that a top router reaches, shown by a trial top with 0 router markers and no new DRC marker; every view check failed once on its bad input; worst-path excerpts; own-check reports that the figures script reads. The commits after 5b6e9eb change only the notes, README, run record and the figures script, which no view or check target runs. |
 | 1.1 | bcd45ce | run r10 (`runs/r10_release.rst`), with its views | the same RTL, outline, pin plan, macro placement and power grid; scan chains reordered on the built tree before the hold repair, every hold buffer resized to the smallest delay cell that meets its margin, a register tree without dummy loads and with `BUFx6f` sink clusters, electrical repair repeated after the route stage's last legalization, idle tree buffers removed. Against 1.0 (run r07): hold buffers 4,352 and 3.08% of cell area (7,115, 6.75%), cell area 10,243.7 um2 (10,760, -4.8%), cell and clock power 7.85 mW on the workload (8.27, -5.0%; clock network 2.71 against 3.12), setup +26.3 ps (+26.2), hold +7.0 ps (+7.2), wire 413,707 um (411,998). The commits after bcd45ce change only the notes, README, design review, run records, report excerpts, the picture and the run names in the figures script's patterns, which no flow, view or check target runs. |
 
-Release 1.2, predictor selections 6 and 7 as a functional ECO on release 1.1's database, is in development and not signed off (plan, Release 1.2 ECO; `runs/r11_eco_development.rst`). Release 1.1's RTL and scripts are unchanged, and every RTL and test change is a patch in `eco/`. On a copy of run r10's database the ECO stage added 693 cells (86.4 um2), moved no cell, rerouted 1,439 nets and kept the wiring of the 70,601 others, and took 24 min 35 s at 8 threads (run r11). It read +21.6 ps of setup, +7.0 ps of hold, 10,330.0 um2 of cell area and 7.89 mW of cell and clock power, within release 1.1's targets. Its sign-off passed `equiv`, `rtl`, `bench`, `gatesim`, `frozen`, `slack` and `lvs`, and `power` passed in a run of its own once the workload was named as the ECO's bench runs are, but `routing` and `drc` find corner-to-corner spacing violations on M2 and M3 between rerouted wires and their neighbours (125 and 90), and the ECO's figure record is not yet written, so these stand in `signoff/pending`. The design has no spare cells, so a metal-only ECO is not possible, and the patch goes into the base layers.
+Release 1.2, predictor selections 6 and 7 as a functional ECO on release 1.1's database, is in development and not signed off (plan, Release 1.2 ECO; `runs/r11_eco_development.rst`, `runs/r12_eco_route_check.rst`). Release 1.1's RTL and scripts are unchanged, and every RTL and test change is a patch in `eco/`. The ECO adds 693 cells (86.4 um2) and moves none. Its route step holds the untouched nets' wiring and routes the changed nets in a scratch session; the router does not apply the corner-to-corner rule of M2 and M3 against the special wiring that holds them, so the step checks the spliced wiring with the router's own checker and routes the nets of its markers again, with their held neighbours as obstructions, which the checker sees (run r12). In run r12 that check went from 127 markers to 0 in five rounds, with 1,462 wires changed and the wiring of 70,575 held nets unchanged, and the ECO's sign-off of that database failed only on the pending rows of corner spacing and of the figure record, under which nothing failed any more: every other check passed, with setup +26.3 ps, hold +7.0 ps, 10,330 um2 of cell area and the same figure record. That route step was run in development from the clean run's first passes, and with it the ECO stage takes about 54 minutes at 8 threads, against the 30 that release 1.2 allows it. No clean `make signoff` of a release 1.2 commit and no `--release` run of the ECO have run. Release 1.1 was built again from a clean clone in run r12, and its sign-off gave SIGNOFF PASS with r10's figures. The design has no spare cells, so a metal-only ECO is not possible, and the patch goes into the base layers.
 
 Release 1.0.1 stays buildable from its commit: `make ci` on a clean clone of 69a8536 with an empty HOME gave `ci: 9 passed, 0 failed` in 15 min 17 s at 4 threads, beside run r10. Its backend was not built again.
 
@@ -82,12 +82,12 @@ Other targets: `make flow` (through placement and the picture), `make backend` (
 
 ## Closed and open
 
-Closed in release 1.1: the hold buffers from 6.75% to 3.08% of cell area, the cell area 4.8% and the cell and clock power 5.0% below release 1.0's, with a clean `make signoff` of the release commit (run r10) in which the first ECO round repaired nothing and no cell was added after routing; the hold buffers broken down by path class (`make hold-table`) and the clock network power by part (`make clock-power`), before and after, in `runs/r10_release.rst`; the views rebuilt on the new database with every view check, bad input and the trial top passing. Closed in release 1.0.1: timing models that are never optimistic against derated flat timing, with output hold from early paths and `VDD` and `VSS` as `pg_pin` groups; an abstract with `clk` USE CLOCK, obstructions to every edge and a notch around each pin, routed to by the trial top at a keep-out of 0 um; the bad input of every view check run on the release's views (run r08). Closed in release 1.0: the clean `make signoff` with SIGNOFF PASS and the own checks passing (run r07), the clock-gate clock slew (21.1 ps worst against 60 ps, r06 missed it at 61.5 ps), the figure record, the hand-off views with their checks, the scan description, and the integration notes (`doc/integration.rst`, figures of run r07). `signoff/pending` holds only rows of the release 1.2 ECO. These stay open, as limitations of the release:
+Closed in release 1.1: the hold buffers from 6.75% to 3.08% of cell area, the cell area 4.8% and the cell and clock power 5.0% below release 1.0's, with a clean `make signoff` of the release commit (run r10) in which the first ECO round repaired nothing and no cell was added after routing; the hold buffers broken down by path class (`make hold-table`) and the clock network power by part (`make clock-power`), before and after, in `runs/r10_release.rst`; the views rebuilt on the new database with every view check, bad input and the trial top passing. Closed in release 1.0.1: timing models that are never optimistic against derated flat timing, with output hold from early paths and `VDD` and `VSS` as `pg_pin` groups; an abstract with `clk` USE CLOCK, obstructions to every edge and a notch around each pin, routed to by the trial top at a keep-out of 0 um; the bad input of every view check run on the release's views (run r08). Closed in release 1.0: the clean `make signoff` with SIGNOFF PASS and the own checks passing (run r07), the clock-gate clock slew (21.1 ps worst against 60 ps, r06 missed it at 61.5 ps), the figure record, the hand-off views with their checks, the scan description, and the integration notes (`doc/integration.rst`, figures of run r07). `signoff/pending` is empty. These stay open, as limitations of the release:
 
 - A change of `scan_en` is timed in neither mode. `make scan-enable-timing` gives the window on the final database: at least 2.8 ns before the next edge and 8 ps after the last (run r10; 22 ps in run r07).
 - The timing models were compared with flat timing only at the hand-off SDC's port conditions (a `BUFx2_ASAP7_75t_R` driver and 10 fF). Away from them a top reads interpolations of the models' tables, which no check compares with flat timing. Their 2 ps guard was chosen after the unguarded comparison had been seen (within 1.5 ps).
 - The SRAM macros have typical-only views, so every figure on a macro path, the SRAM clock lead, the macros' power and the IR drop are estimates. The macros have no memory test and are not on the chains.
-- An incremental reroute that keeps the untouched wires as ordinary nets does not work with this router (runs r04 and r05), so the ECO rounds of release 1.1 leave small misses to threshold-voltage swaps. The release 1.2 ECO holds the untouched wires as special wiring instead (run r11), and the router then does not hold its new wires to the corner-to-corner rule against them.
-- Release 1.2 is not signed off. Its corner-spacing violations and its figure record stand in `signoff/pending`, and no clean `make signoff` of a release 1.2 commit has run.
+- An incremental reroute that keeps the untouched wires as ordinary nets does not work with this router (runs r04 and r05), so the ECO rounds of release 1.1 leave small misses to threshold-voltage swaps. The release 1.2 ECO holds the untouched wires as special wiring instead (run r11), and the router then does not hold its new wires to the corner-to-corner rule against them. Its route step makes up for that with a check of the spliced wiring and further passes (run r12), which bring the ECO stage to about 54 minutes at 8 threads, against the 30 that release 1.2 allows it.
+- Release 1.2 is not signed off: no clean `make signoff` of a release 1.2 commit and no `--release` run of `dclf_eco` have run, and its views were not built again on the database of run r12. Its ECO stage takes about 54 minutes at 8 threads, against the 30 allowed.
 - Only orientation N was built and checked. The trial top (`make trial-top`) places the block in N at a keep-out of 0 um and does not connect its supply straps to a chip grid. Its DRC compares the merged layout with the block and the top alone, tile by tile, so a marker of the integration that has the exact geometry of a marker of either part alone would go unseen.
 - An earlier draw of mutants left one survivor that no test can reach: the reset term of a clock-gate enable of the transform's intermediate registers, which are written before they are read. Another survivor, a stuck bank bit on the group-end path of the scheduler, was answered by a better test (groups whose last word is covered while the transform is idle, in both banks, in the bands run).
