@@ -156,24 +156,24 @@ Release 1.2 adds predictor selections 6 and 7 to the database of release 1.1 as 
    * - E1
      - Routing only the touched nets fails on this router. The ECO round of release 1.0 kept the untouched wires and reported 686,075 and 691,221 markers (runs r04 and r05) at 30% of its first pass, and a full reroute takes about two hours, beyond the time that one ``make signoff`` may take.
      - The untouched nets become special wiring in a scratch session from the patched DEF, cropped to 10 um around the pins to route. Kept nets whose M1 or M2 metal covers a pin of a new cell are routed too, and a second pass routes the nets named in the first pass's markers. The wiring is encoded back into the patched database, and every held net is compared with its DEF entry.
-     - The route step of run r11 on run r10's database: 915 changed nets and 534 kept nets routed, 0 router markers after the second pass, every one of 70,601 held nets identical, 18 min 5 s. The ECO stage took 24 min 35 s at 8 threads, and no full reroute was needed. The sign-off ``routing`` and ``drc`` checks of r11 still found 125 and 90 corner-to-corner spacing violations between rerouted and neighbouring wires, which the router does not check against special wiring. They are open. Run r12 found the cause (the router's checker finds 0 of 36 such violations in a window against special wiring, and all of them against obstructions) and added a check of the spliced wiring with the router's checker and further passes with the markers' held nets as obstructions; on r12's ECO the markers between a rerouted and a second net went from 127 to 0 in five rounds with every held net unchanged, and the ECO's sign-off then found no corner-spacing violation in ``routing`` or ``drc``; the ECO stage then takes about 54 minutes at 8 threads, against 30 allowed.
+     - The route step of run r11 on run r10's database: 915 changed nets and 534 kept nets routed, 0 router markers after the second pass, every one of 70,601 held nets identical, 18 min 5 s. The ECO stage took 24 min 35 s at 8 threads, and no full reroute was needed. The sign-off ``routing`` and ``drc`` checks of r11 still found 125 and 90 corner-to-corner spacing violations between rerouted and neighbouring wires, which the router does not check against special wiring. They are open. Run r12 found the cause (the router's checker finds 0 of 36 such violations in a window against special wiring, and all of them against obstructions) and added a check of the spliced wiring with the router's checker and further passes with the markers' held nets as obstructions; on r12's ECO the markers between a rerouted and a second net went from 127 to 0 in five rounds with every held net unchanged, and the ECO's sign-off then found no corner-spacing violation in ``routing`` or ``drc``; the ECO stage then takes about 54 minutes at 8 threads, against 30 allowed. In the clean run r13 the same step went from 127 markers to 0 in five rounds from a fresh build, with 1,462 wires changed, all 70,575 held nets identical and no full reroute; the ECO's sign-off found no violation in ``routing`` or ``drc``. The ECO stage took 57 min 25 s at 8 threads there, a miss against the 30 minutes that is listed in the pending list.
    * - E2
      - The finish stage fills every free site, so with every cell locked there is no site for the patch, and a removed filler or a new flip-flop fails a ``[frozen]`` keep.
      - Fillers within 1.5 um of the new cells' places are removed and the gaps are filled again after legalization. Existing cells change only by threshold-voltage swaps of the same footprint. The six new flip-flops are listed under ``except`` with their reason. The fillers are not listed, because the ``frozen`` check counts no filler as a placement change and fails an exception that matches nothing.
-     - The ``frozen`` check of run r11 (see the run record for cells added, moved and rerouted).
+     - The ``frozen`` check of run r11 (see the run record for cells added, moved and rerouted), and of the clean run r13: 7 of 7, with the goals of 0 cells moved, 693 cells added and 1,462 nets rerouted.
    * - E3
      - Resynthesized cones bring the whole loop datapath: the cones of q, the head rows and the pick flags hold about 4,400 cells with the row store, and sweeping the old cone removes start cells.
      - A hand-written delta module per lane, mapped by Yosys and ABC and stitched in by query, with 231 cells a lane.
-     - ``equiv`` and ``rtl`` on the ECO's final netlist in run r11. Cells added: 693, 86.4 um2.
+     - ``equiv`` and ``rtl`` on the ECO's final netlist in run r11, and again in the clean run r13. Cells added: 693, 86.4 um2.
    * - E4
      - The ECO's sign-off would read the frozen RTL and cases, whose selections 6 and 7 predict 0, and a synthesis of the patched RTL into release 1.1's build folder would overwrite the netlist that release 1.1's sign-off reads.
      - The ECO's design file names the patched copy's RTL, testbench, model and specification and passes the regenerated cases to every bench run, and the patched RTL is synthesized into the ECO's own build folder.
-     - ``bench``, ``gatesim``, ``equiv`` and ``rtl`` of the ECO's sign-off in run r11. The new ``predictors`` run fails on release 1.1's RTL, as do the other runs with selections 6 and 7.
+     - ``bench``, ``gatesim``, ``equiv`` and ``rtl`` of the ECO's sign-off in run r11, and again in the clean run r13. The new ``predictors`` run fails on release 1.1's RTL, as do the other runs with selections 6 and 7.
    * - L1
      - One more OR level and the selection-7 sum cost 29 to 72 ps at SS on the loop, whose slack no run had reported.
      - The loop's slack is reported on release 1.1 before the patch (``make loop-slack``). Data-path cells on the slowest setup paths swap to LVT after the route, until the worst setup slack is 20 ps.
-     - Least loop slack +66.3 ps in run r10. In run r11, +7.7 ps after the route and +21.6 ps after two swaps, in the flow's timing.
+     - Least loop slack +66.3 ps in run r10. In run r11, +7.7 ps after the route and +21.6 ps after two swaps, in the flow's timing. In the clean run r13, +26.4 ps on the final database with its extraction (``make eco-loop-slack``, lane 2's head registers).
    * - S1
      - An odd number of added inverting scan flip-flops flips a chain's output polarity.
      - The scan description is traced again from the ECO's database, and the shift simulation and the final check run on it.
-     - The shift simulation and scan description of run r11 on the ECO's final database.
+     - The shift simulation and scan description of run r11 on the ECO's final database, and again in the clean run r13: chain 0 takes all six new flip-flops, an even count, and stays upright.

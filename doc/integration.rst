@@ -1,9 +1,16 @@
 Integration
 ===========
 
-``dclf`` is the DC reconstruction and LLF stage of one JPEG XL decode pipe, and the accelerator places one copy in each of its eight pipes. The block is a hard ASAP7 macro with one clock, a synchronous reset, a 128-bit AXI4-Stream input on the west edge, a 128-bit AXI4-Stream output on the east edge, and eight scan chains whose pins sit with the clock and reset on the south edge. Inside it holds about 70,000 cells and nine SRAM macros.
+``dclf`` is the DC reconstruction and LLF stage of one JPEG XL decode pipe, and the accelerator places one copy in each of its eight pipes. The block is a hard ASAP7 macro with one clock, a synchronous reset, a 128-bit AXI4-Stream input on the west edge, a 128-bit AXI4-Stream output on the east edge, and eight scan chains whose pins sit with the clock and reset on the south edge. Inside it holds about 71,000 cells and nine SRAM macros.
 
-The figures on this page are those of run r10 (release 1.1), from its final database, the flow's reports on it and the whole sign-off run on it, and from the views, their checks, the trial integration and the own checks built and run on the same database, unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
+The figures on this page are those of run r13 (release 1.2), from the final database of its ECO, the flow's reports on it and the whole sign-off run on it, and from the views, their checks, the trial integration and the own checks built and run on the same database, unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
+
+Release 1.2
+-----------
+
+Release 1.2 adds two predictor selections to the quantized DC reconstruction, as a functional ECO on the final database of release 1.1. Selection 6 predicts NW, and selection 7 predicts (W + NW) shifted right by one, rounded toward minus infinity, as selection 3 is. Release 1.1 predicts 0 for both. W, N and NW keep their edge definitions, so on the first row, the first column and the top-left position every selection still reduces to W, N or 0. The patched interface specification, model, case generator and testbench are built by ``make eco-source`` from the patches in ``eco/``, into ``build/dclf_eco/src/``.
+
+For the chip, release 1.2 keeps release 1.1's outline, pins, pin order, macro placement, power grid, clock tree buffers and placement: 693 cells were added in the free sites between the existing ones, no existing cell moved, two cells were swapped to LVT in their own footprints, and 1,462 nets were routed again while every other net kept its wiring. The six new flip-flops are new sinks of the clock leaf nets of their lanes' existing flags, and they join scan chain 0, which is now 1,340 flip-flops long, so a load or unload takes 1,340 shifts instead of 1,335. Chain 0 stays upright at ``scan_out``, since six inverting stages keep its polarity. The hand-off views, the scan description and the hand-off model were built again from the ECO's database, and each changed figure below is release 1.2's. Release 1.1's figures are those of run r10.
 
 Outline and placement
 ---------------------
@@ -12,7 +19,7 @@ Outline and placement
    :header-rows: 1
 
    * - Item
-     - Value (run r10)
+     - Value (run r13)
    * - outline
      - 181.872 x 237.600 um (43,213 um2), width by height, origin at the south-west corner
    * - core
@@ -22,7 +29,7 @@ Outline and placement
    * - orientation
      - built and checked as drawn (N)
    * - placed cells, cell area, utilization
-     - 69,871 cells, 10,244 um2, 59.8% of the core with taps and macros
+     - 70,564 cells, 10,330 um2, 60.0% of the core with taps and macros
    * - macros
      - four ``fakeram7_256x256`` along the north edge and five ``fakeram_256x64`` along the south edge, each with a 2 um halo free of cells
 
@@ -42,7 +49,7 @@ Every signal pin is a rectangle on the outline. The west and east pins are 0.096
      - Direction
      - Edge
      - Layer
-     - Centres along the edge (um, run r10)
+     - Centres along the edge (um, run r13)
    * - ``s_axis_tdata[0]`` to ``[127]``
      - in
      - west
@@ -164,12 +171,12 @@ The M5 straps also cross the macros and connect to their M4 supply pins.
 Layers
 ------
 
-Signals route on M2 to M7 and clocks on M4 to M7, and M1 carries only the cells' pins and the rails. The block's grid takes M1, M2 and M5 to M9. In run r10 the signal wire was 82,976 um on M2, 165,252 um on M3, 76,361 um on M4, 36,265 um on M5, 46,886 um on M6 and 5,968 um on M7, with none on M8 or M9. The abstract covers M1 to M9 over the whole outline, so the chip routes nothing across the block below the Pad layer, which the block does not use.
+Signals route on M2 to M7 and clocks on M4 to M7, and M1 carries only the cells' pins and the rails. The block's grid takes M1, M2 and M5 to M9. In run r13 the signal wire was 83,104 um on M2, 166,979 um on M3, 77,494 um on M4, 36,972 um on M5, 47,027 um on M6 and 5,990 um on M7, with none on M8 or M9. The abstract covers M1 to M9 over the whole outline, so the chip routes nothing across the block below the Pad layer, which the block does not use.
 
 Clock
 -----
 
-``clk`` enters at the south pin and feeds one tree. The SRAM clock pins hang on a branch of their own from the pin and lead the registers that drive them, at least 74.0 ps at FF in run r10. The tree was timed with a ``BUFx2_ASAP7_75t_R`` driving the pin. To the chip's clock tree the pin is a single sink whose insertion delay is the block's own, so the chip must deliver the edge that much earlier than at its own registers that exchange data with the block, or count the difference in its own budgets.
+``clk`` enters at the south pin and feeds one tree. The SRAM clock pins hang on a branch of their own from the pin and lead the registers that drive them, at least 74.3 ps at FF in run r13. The tree was timed with a ``BUFx2_ASAP7_75t_R`` driving the pin. To the chip's clock tree the pin is a single sink whose insertion delay is the block's own, so the chip must deliver the edge that much earlier than at its own registers that exchange data with the block, or count the difference in its own budgets.
 
 .. list-table::
    :header-rows: 1
@@ -183,46 +190,46 @@ Clock
    * - SS, 0.63 V, 100 C
      - 377.2
      - 493.8
-     - 434.6
+     - 434.9
      - 116.6
-     - 58.6
+     - 58.3
    * - TT, 0.70 V, 25 C
      - 283.7
      - 364.0
-     - 320.4
+     - 320.6
      - 80.3
-     - 42.9
+     - 42.7
    * - FF, 0.77 V, 0 C
      - 225.8
      - 289.0
-     - 254.3
+     - 254.5
      - 63.1
-     - 34.0
+     - 33.8
 
-These are the arrivals of the rising edge at the 10,675 register clock pins, from the flow's clock report of run r10 on its final parasitics. The last column is the largest offset from the mean among the registers on port paths, which the sign-off check holds to 62.5 ps (5% of the period). The port budgets below count from the mean arrival, which the sign-off run of r10 measured on its own extraction as 434.6 ps at SS, 324.5 ps at TT and 261.6 ps at FF. The flow's report takes its mean from its own session with all three corners loaded, which puts it up to 7 ps lower at FF. The worst clock-pin slew at TT was 32.9 ps at a register, 25.7 ps at a clock gate and 37.0 ps at a macro.
+These are the arrivals of the rising edge at the 10,681 register clock pins, from the flow's clock report of run r13 on its final parasitics. The last column is the largest offset from the mean among the registers on port paths, which the sign-off check holds to 62.5 ps (5% of the period). The port budgets below count from the mean arrival, which the sign-off run of r13 measured on its own extraction as 434.9 ps at SS, 324.7 ps at TT and 261.8 ps at FF. The flow's report takes its mean from its own session with all three corners loaded, which puts it up to 7 ps lower at FF. The worst clock-pin slew at TT was 32.9 ps at a register, 25.7 ps at a clock gate and 37.0 ps at a macro.
 
 Constraints and timing views
 ----------------------------
 
 The hand-off constraints are one stand-alone SDC file for each mode, ``dclf_func.sdc`` and ``dclf_shift.sdc``, written by ``write_sdc`` from the final database's timing session with the clock tree built. They source no script and use no variable, and their first line sets the units to ps and fF. Both define ``clk`` on the ``clk`` port with 35 ps setup and 10 ps hold uncertainty, derate cells and nets by 5% early and late and the SRAM macros by 10%, drive every input with a ``BUFx2_ASAP7_75t_R`` and load every output with 10 fF.
 
-Every port delay is referenced to the registers' mean clock arrival, as in sign-off. In the files this is a ``-reference_pin`` on the clock pin of the register whose arrival, midway between early and late, lies nearest the mean of all registers at SS and FF together (``u_parser.column_cover[156]_reg/CLK`` in run r10). OpenSTA counts a ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early arrival.
+Every port delay is referenced to the registers' mean clock arrival, as in sign-off. In the files this is a ``-reference_pin`` on the clock pin of the register whose arrival, midway between early and late, lies nearest the mean of all registers at SS and FF together (``u_parser.column_cover[19]_reg/CLK`` in run r13). OpenSTA counts a ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (run r10)
+   * - Corner (run r13)
      - Mean register arrival
      - Reference pin, early and late
      - Midway less mean
    * - SS
-     - 434.63 ps
-     - 403.04 and 466.16 ps
-     - -0.03 ps
+     - 434.90 ps
+     - 403.36 and 466.43 ps
+     - -0.00 ps
    * - FF
-     - 261.63 ps
-     - 243.90 and 279.42 ps
-     - +0.03 ps
+     - 261.77 ps
+     - 243.92 and 279.42 ps
+     - -0.10 ps
 
 The budgets of each mode are these.
 
@@ -253,57 +260,57 @@ The budgets of each mode are these.
 
 In the ``func`` mode the chip's logic therefore has 550 ps from the clock edge at the block's registers to an input pin, and 600 ps from an output pin to its own capture edge. The block keeps the rest of the period, less the setup uncertainty, for itself, which is 665 ps from an input pin to its first register and 615 ps from its last register to an output pin. In the ``shift`` mode the tester has 4 ns on every port.
 
-In the whole sign-off run of r10 setup slack was +26.3 ps at SS in ``func`` and +5.47 ns in ``shift``, and hold slack +7.0 ps at FF in both modes, the least of all corners. Every output met its budget with at least 212.8 ps of setup slack at SS and 63.2 ps of hold slack at FF.
+In the whole sign-off run of r13 setup slack was +26.3 ps at SS in ``func`` and +5.47 ns in ``shift``, and hold slack +7.0 ps at FF in both modes, the least of all corners. Every output met its budget with at least 213.3 ps of setup slack at SS and 64.7 ps of hold slack at FF.
 
 A top that reads the Liberty models instead of the netlist has no reference pin. It counts the same budgets from the rising edge at the block's ``clk`` pin, moved by the block's insertion delay from that pin to the reference register, the late insertion for ``-max`` delays and the early one for ``-min``. In the top's SDC these are port delays with ``-reference_pin`` on the ``clk`` pin of the ``dclf`` instance. The insertion delays are those of the models' ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on ``clk``, with a ``BUFx2_ASAP7_75t_R`` driving the pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (run r10)
+   * - Corner (run r13)
      - Insertion to the reference register, late
      - Insertion, early
      - Clock slew at the pin
    * - SS
-     - 455.61 ps
-     - 395.58 ps
+     - 455.88 ps
+     - 395.89 ps
      - 25.67 ps
    * - FF
      - 273.90 ps
-     - 239.81 ps
+     - 239.82 ps
      - 12.76 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports (run r10)
+   * - Ports (run r13)
      - Delay from the ``clk`` pin
      - SS
      - FF
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``rst_n``, ``scan_en``, ``scan_in``
      - input, max
-     - 1,005.61 ps
+     - 1,005.88 ps
      - 823.90 ps
    * - ``m_axis_tready``
      - input, max
-     - 1,055.61 ps
+     - 1,055.88 ps
      - 873.90 ps
    * - every input
      - input, min
-     - 395.58 ps
-     - 239.81 ps
+     - 395.89 ps
+     - 239.82 ps
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``s_axis_tready``, ``scan_out``
      - output, max
-     - 144.39 ps
+     - 144.12 ps
      - 326.10 ps
    * - every output
      - output, min
-     - -395.58 ps
-     - -239.81 ps
+     - -395.89 ps
+     - -239.82 ps
 
 The ``shift`` mode holds ``scan_en`` at 1. With the kit's sequential Liberty, OpenSTA then passes no clock edge through the ICG cells, so every register behind a clock gate is unclocked. ``dclf_shift.sdc`` must therefore be read with a copy of the sequential libraries whose ICG clock arcs have no ``when`` condition, which ``make views`` writes to ``build/dclf/views_lib/``. The ``func`` mode reads the kit's libraries unchanged.
 
-``make check-views-sdc`` reads each file into a plain OpenROAD session with the kit's Liberty, ``final.v`` and ``final.spef``, and compares the worst setup and hold slack and every port's slack with the project's own constraints, one corner at a time. In run r10 the largest difference was 0.68 ps against a tolerance of 2 ps, which covers the choice of one reference register for both corners. With the hand-off files, setup was +26.30 ps at SS and hold +6.98 ps at FF in ``func``, and setup +5,466.61 ps at SS in ``shift``.
+``make check-views-sdc`` reads each file into a plain OpenROAD session with the kit's Liberty, ``final.v`` and ``final.spef``, and compares the worst setup and hold slack and every port's slack with the project's own constraints, one corner at a time. In run r13 the largest difference was 0.47 ps against a tolerance of 2 ps, which covers the choice of one reference register for both corners. With the hand-off files, setup was +26.30 ps at SS and hold +6.98 ps at FF in ``func``, and setup +5,467.51 ps at SS in ``shift``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -323,7 +330,7 @@ Four Liberty models describe the block in the ``func`` mode, a late one (``max``
 .. list-table::
    :header-rows: 1
 
-   * - Ports (run r10)
+   * - Ports (run r13)
      - Check
      - SS, model less flat
      - FF, model less flat
@@ -388,7 +395,7 @@ The beat type is in bits 127 to 124 of ``tdata`` on both streams. ``s_axis_tread
 Reference model
 ---------------
 
-The reference model is ``model/dclf_model.py``, which needs Python 3 and its standard library only. It reads one case file and writes the output beats that the block sends for it:
+The reference model is ``model/dclf_model.py``, and for release 1.2 its patched copy, which ``make eco-views`` places in the views folder (see Release 1.2). It needs Python 3 and its standard library only. It reads one case file and writes the output beats that the block sends for it:
 
 ::
 
@@ -410,7 +417,7 @@ Here ``q`` is the quantized DC, ``d`` the dequantized value after chroma-from-lu
 Scan
 ----
 
-Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family on ``clk``, and all 10,675 are on eight chains. In run r10, 10,529 are ``SDFHx1_ASAP7_75t_R``, and repair resized or swapped to LVT the other 146. The chains were stitched by placement and have no lockup latches. SDFH cells have only an inverted output (``QN``), so the data inverts at every stage, and a chain of odd length returns its input inverted at ``scan_out``.
+Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family on ``clk``, and all 10,681 are on eight chains. In run r13, 10,535 are ``SDFHx1_ASAP7_75t_R``, and repair resized or swapped to LVT the other 146. The chains were stitched by placement and have no lockup latches. SDFH cells have only an inverted output (``QN``), so the data inverts at every stage, and a chain of odd length returns its input inverted at ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -418,12 +425,12 @@ Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family
    * - Chain
      - Input
      - Output
-     - Length (run r10)
+     - Length (run r13)
      - At ``scan_out``
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,334
+     - 1,340
      - upright
    * - 1
      - ``scan_in[1]``
@@ -461,9 +468,9 @@ Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family
      - 1,335
      - inverted
 
-To shift, ``scan_en`` is held at 1 and ``clk`` runs at 100 MHz. Every flip-flop's ``SE`` and the test enable of every one of the 137 clock gates (``ICGx1_ASAP7_75t_R``) come from ``scan_en`` through buffers only, so in shift every gate passes the clock and no other input takes part. Each SRAM enable is held low while ``scan_en`` is 1, so the macros keep their contents. A load or unload of every chain takes 1,335 shifts. For capture ``scan_en`` is 0, the clock gates follow their functional enables, and the capture edges are timed by the ``func`` mode at 1.25 ns. The macros are not on the chains and have no test mode of their own, so their read data are unknown to an ATPG tool that does not model them.
+To shift, ``scan_en`` is held at 1 and ``clk`` runs at 100 MHz. Every flip-flop's ``SE`` and the test enable of every one of the 137 clock gates (``ICGx1_ASAP7_75t_R``) come from ``scan_en`` through buffers only, so in shift every gate passes the clock and no other input takes part. Each SRAM enable is held low while ``scan_en`` is 1, so the macros keep their contents. A load or unload of every chain takes 1,340 shifts. For capture ``scan_en`` is 0, the clock gates follow their functional enables, and the capture edges are timed by the ``func`` mode at 1.25 ns. The macros are not on the chains and have no test mode of their own, so their read data are unknown to an ATPG tool that does not model them.
 
-Note that both modes hold ``scan_en`` constant, so the sign-off run does not time a change of ``scan_en``. Its buffer tree reaches 10,675 ``SE`` pins, 137 clock gates and the nine SRAM enables across the block. ``make scan-enable-timing`` times a change of ``scan_en`` on the final database with its parasitics and the ``func`` constraints, without the case analysis on ``scan_en``, one corner in each session, with the change launched at the mean clock arrival like a port delay of 0. In run r10 the path from the pin to the farthest clock-gate test enable took 2,560.9 ps at SS and missed setup by 1,587.1 ps, and the nearest ``SE`` pin missed hold by 8.1 ps at FF. A change of ``scan_en`` must therefore reach the pin at least 8 ps after one edge and at least 2.8 ns before the next, so the cycle in which it changes must be at least 2.8 ns long, and a change between two cycles of 1.25 ns fails. In a 10 ns shift cycle the ``shift`` budget of 4 ns leaves 3.2 ns. The shift paths themselves are timed in the ``shift`` mode, and the least hold slack at FF (+7.0 ps, run r10) is on a chain link.
+Note that both modes hold ``scan_en`` constant, so the sign-off run does not time a change of ``scan_en``. Its buffer tree reaches 10,681 ``SE`` pins, 137 clock gates and the nine SRAM enables across the block. ``make scan-enable-timing`` times a change of ``scan_en`` on the final database with its parasitics and the ``func`` constraints, without the case analysis on ``scan_en``, one corner in each session, with the change launched at the mean clock arrival like a port delay of 0. In run r13 the path from the pin to the farthest clock-gate test enable took 2,560.9 ps at SS and missed setup by 1,587.5 ps, and the nearest ``SE`` pin missed hold by 8.8 ps at FF. A change of ``scan_en`` must therefore reach the pin at least 9 ps after one edge and at least 2.8 ns before the next, so the cycle in which it changes must be at least 2.8 ns long, and a change between two cycles of 1.25 ns fails. In a 10 ns shift cycle the ``shift`` budget of 4 ns leaves 3.2 ns. The shift paths themselves are timed in the ``shift`` mode, and the least hold slack at FF (+7.0 ps, run r13) is on a chain link.
 
 Scan description
 ~~~~~~~~~~~~~~~~
@@ -507,45 +514,45 @@ A cell's ``QN`` is the complement of the bit that it stores. The stored bit reac
 Power
 -----
 
-The sign-off run of r10 computed the power at TT from the activity of its workload (44.7 us of the bench's ``workload`` test at 800 MHz, 2,615 nJ).
+The sign-off run of r13 computed the power at TT from the activity of its workload (44.7 us of the bench's ``workload`` test at 800 MHz, 2,616 nJ).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW, run r10)
+     - Power (mW, run r13)
    * - clock network
      - 2.71
    * - sequential cells
-     - 2.33
+     - 2.34
    * - combinational cells
-     - 2.81
-   * - cells, the sum of the three rows above (internal 4.88, switching 2.95, leakage 0.02)
-     - 7.85
+     - 2.84
+   * - cells, the sum of the three rows above (internal 4.90, switching 2.98, leakage 0.02)
+     - 7.89
    * - SRAM macros, Liberty power (about 2.29 each)
      - 20.58
    * - SRAM macros, the specification's stated power (2 mW for each 256x64 and 5 mW for each 256x256 macro)
      - 30.00
    * - total
-     - 58.43
+     - 58.47
 
 Leakage is 1.18 mW in all, of which 1.16 mW is the macros'. The specification's stated macro power is added to the macros' own Liberty power, so the total and the drop below are pessimistic by up to the 20.58 mW of Liberty power.
 
-The static IR drop of run r10 was 2.39 mV (0.34%) on ``VDD`` and 2.51 mV (0.36%) on ``VSS``, both worst at ``u_rows.g_macro[0].u_row.u_macro`` near the south-west corner, against the specification's 3% of 0.7 V (21 mV) on each rail. The analysis took the supplies as ideal at all 16 ``VDD`` and 17 ``VSS`` M9 straps, so the drop of the chip's grid to those straps adds to these figures and must fit, with them, in whatever the chip allows for both levels.
+The static IR drop of run r13 was 2.39 mV (0.34%) on ``VDD`` and 2.52 mV (0.36%) on ``VSS``, both worst at ``u_rows.g_macro[0].u_row.u_macro`` near the south-west corner, against the specification's 3% of 0.7 V (21 mV) on each rail. The analysis took the supplies as ideal at all 16 ``VDD`` and 17 ``VSS`` M9 straps, so the drop of the chip's grid to those straps adds to these figures and must fit, with them, in whatever the chip allows for both levels.
 
 Estimates
 ---------
 
 The SRAM macros have typical-only timing and power views, so the figures that rest on them are estimates:
 
-- setup and hold slack on every path that starts or ends at a macro, at SS and FF, which timing derates by 10% for that reason (the least hold slack at SS on a path from a macro in run r10 is +15.8 ps, among the worst path of each endpoint)
+- setup and hold slack on every path that starts or ends at a macro, at SS and FF, which timing derates by 10% for that reason (the least hold slack at SS on a path from a macro in run r13 is +15.7 ps, among the worst path of each endpoint)
 - the SRAM clock lead and the 50 ps macro input hold that it covers
 - the macros' Liberty power, and therefore the total power and the IR drop
 
 Views
 -----
 
-``make views`` builds the hand-off views from the final database into ``build/dclf/views/``.
+``make views`` builds the hand-off views from the final database into ``build/dclf/views/``. For release 1.2, ``make eco-views`` (part of ``make eco-signoff``) builds the same views from the ECO's final database into ``build/dclf_eco/views/``, with the patched reference model ``dclf_model.py`` beside them.
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +612,7 @@ The obstructions cover the whole outline, from (0, 0) to (181.872, 237.6), on M1
 
 The notch is 0.072 um and not the minimum spacing of 0.024 um, because the kit's spacing table asks 0.072 um between a wide shape and any other metal on M4 and M5, and a router spaces its wires from an obstruction as from metal as wide as the obstruction. With the minimum spacing, the wire that enters a pin would be too close to the sides of its own notch. The notch is narrower than the pin pitch (0.288 um on the south edge, 0.720 um on the west and east edges), so no two notches meet.
 
-A notch exposes only metal of the pin's own net, with one exception that stays covered. The constant outputs share the net of the tie cell (see Pins), and in run r10 that net has an M4 wire just above ``m_axis_tdata[124]``, inside that pin's notch. The wire and the enclosure of its via are written as two further obstructions inside the notch, so the abstract shows every metal of another net.
+A notch exposes only metal of the pin's own net, with one exception that stays covered. The constant outputs share the net of the tie cell (see Pins), and in run r13 that net has an M4 wire just above ``m_axis_tdata[124]``, inside that pin's notch. The wire and the enclosure of its via are written as two further obstructions inside the notch, so the abstract shows every metal of another net.
 
 ``make check-views-abstract`` holds the abstract to the final database and the floorplan settings.
 
@@ -631,7 +638,7 @@ A notch exposes only metal of the pin's own net, with one exception that stays c
    * - ``abstract_exposed``
      - every open part of a layer lies in a pin notch and holds block metal of that pin's net only
 
-All ten items passed on the abstract written from the final database of run r10, with 285 open parts checked against 1,385,811 wire and strap shapes. The fault targets show each item failing on a damaged copy of the abstract.
+All ten items passed on the abstract written from the final database of run r13, with 285 open parts checked against 1,408,042 wire and strap shapes. The fault targets show each item failing on a damaged copy of the abstract.
 
 Keep-out and trial integration
 ------------------------------
@@ -643,7 +650,7 @@ The DRC runs on a frame of the merged layout, which is the whole top and a band 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r10, trial at a keep-out of 0)
+   * - Figure (run r13, trial at a keep-out of 0)
      - Value
    * - top die
      - 198.288 x 254.880 um
@@ -656,20 +663,20 @@ The DRC runs on a frame of the merged layout, which is the whole top and a band 
    * - top wires, vias or cells inside the outline, beyond the 281 pin shapes
      - none
    * - DRC markers, merged frame, block band alone, top alone
-     - 20,801, 15,267, 5,640
+     - 20,799, 15,265, 5,640
    * - DRC markers in the merged frame and in neither part
      - 0
 
 The smallest keep-out is therefore 0 um on every edge, so top cells can abut the outline, and top wires only need the spacing from the outline that the router keeps from the abstract's obstructions. No smaller keep-out exists for the abstract, since the obstructions cover M1 from edge to edge. The DRC detects a top wire drawn inside the outline next to block metal (see the fault target of ``trial_drc``).
 
-The trial was run with six threads and took 1,375 s, of which 1,289 s was the DRC. The top's supply rails were not connected to the block's M9 straps, so the trial checks placement, routing and spacing at the outline, not the chip's grid.
+The trial was run with four threads and took 2,104 s, of which 1,993 s was the DRC, beside other runs of the same checkout. The top's supply rails were not connected to the block's M9 straps, so the trial checks placement, routing and spacing at the outline, not the chip's grid.
 
 Known limitations
 -----------------
 
-- The block is signed off by one ``make signoff`` from a clean checkout (run r10), and release 1.1 is that run's database. The limitations below stay open.
+- The block is signed off by one ``make signoff`` from a clean checkout (run r13), which built release 1.1's database and signed it off, then applied the ECO and signed off its database, which is release 1.2. The limitations below stay open.
 - The figures listed under Estimates rest on typical-only SRAM models.
 - The SRAM macros have no memory test of their own and are not on the scan chains.
-- A change of ``scan_en`` is timed in neither mode. It needs about 2.8 ns before the next edge and 8 ps after the last (see Scan).
+- A change of ``scan_en`` is timed in neither mode. It needs about 2.8 ns before the next edge and 9 ps after the last (see Scan).
 - The power and IR drop come from one workload at TT.
 - Only orientation N was built and checked, and the trial top places the block in N only. The trial top does not connect the block's supply straps. The sign-off ``drc`` check of run r10 drew 92 of the block's 456 windows.

@@ -136,3 +136,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0 (routing and kit deck)
      - 10,330 (693 cells added)
      - record r12
+   * - r13
+     - 3b9e958
+     - clean ``make signoff`` of release 1.2 in one launch of 4 h 40 min 36 s: release 1.1 built again and signed off (SIGNOFF PASS, r10's figures, the same final DEF as r12), the ECO applied to its database (693 cells added, 0 moved, 2 LVT swaps, 1,462 nets routed again, held-wire check 127 to 0 markers in five rounds), the ECO's sign-off (SIGNOFF PASS), views and own checks passed on both databases; ``--release`` of ``dclf_eco``, the ECO's view bad inputs and trial top on the same database; figures from the ECO's sign-off run
+     - +26.3
+     - 0
+     - +7.0
+     - 0
+     - 0 (routing and kit deck)
+     - 10,330.0 (693 cells added; 4,352 hold buffers, 3.06%)
+     - record r13
