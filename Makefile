@@ -50,26 +50,19 @@ ci-early: flow-place
 
 # every stage from a clean checkout to GDS, the whole sign-off run, the
 # hand-off views with their checks, and the project's own checks of what the
-# command does not measure, for release 1.1's database and for the ECO of
-# release 1.2 on it
-# The views and the ECO are built beside release 1.1's sign-off run. The own
-# checks run even when a sign-off run fails, and the target fails if any part
-# does. The ECO's make call takes release 1.1's final database as it stands,
-# so that it never walks the stamps of the stages that the views' call walks
-# at the same time.
+# command does not measure
+# The views are built beside the sign-off run. The own checks run even when
+# the sign-off run fails, and the target fails if any part does.
 SIGNOFF_JOBS ?= 6
 
 signoff: flow backend
-	status=0; mkdir -p $(BUILD)/logs build/dclf_eco/logs; \
+	status=0; mkdir -p $(BUILD)/logs; \
 	$(MAKE) -k views check-views > $(BUILD)/logs/views_all.log 2>&1 & views=$$!; \
-	$(MAKE) eco-signoff -o $(BUILD)/final.odb > build/dclf_eco/logs/eco_signoff.log 2>&1 & eco=$$!; \
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) || status=1; \
 	if wait $$views; then echo "views: built and checked, see $(BUILD)/logs/views_all.log"; \
 	else tail -30 $(BUILD)/logs/views_all.log; echo "views: failed, see $(BUILD)/logs/views_all.log"; status=1; fi; \
 	$(MAKE) -k check-floorplan check-final scan-shift-sim PLACED_ODB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) -k four-state-sim four-state-netlist || status=1; \
-	if wait $$eco; then cat build/dclf_eco/logs/eco_signoff.log; echo "eco: signed off and checked, see build/dclf_eco/logs/eco_signoff.log"; \
-	else cat build/dclf_eco/logs/eco_signoff.log; echo "eco: failed, see build/dclf_eco/logs/eco_signoff.log"; status=1; fi; \
+	$(MAKE) -k four-state-sim four-state-netlist loop-slack || status=1; \
 	exit $$status
 
 -include flow/flow.mk
@@ -80,7 +73,6 @@ signoff: flow backend
 -include flow/clock_power.mk
 -include tests/faults/faults.mk
 -include tests/faults/scan_description.mk
--include eco/eco.mk
 
 clean:
-	rm -rf $(BUILD) build/dclf_eco build/signoff
+	rm -rf $(BUILD) build/signoff

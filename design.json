@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {
@@ -58,7 +58,8 @@
       "+test=frames +seed=5",
       "+test=malformed +seed=6",
       "+test=extremes +seed=7",
-      "+test=bands +seed=8"
+      "+test=bands +seed=8",
+      "+test=predictors +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

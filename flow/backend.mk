@@ -1,7 +1,7 @@
 # Clock tree, routing, the ECO round and finishing, after flow.mk's
 # placement. The stamp and run macros are flow.mk's.
 
-BACKEND_COMMON := scripts/open_corners.tcl flow/settings.tcl $(SDC_FUNC)
+BACKEND_COMMON := scripts/open_corners.tcl flow/settings.tcl flow/constraints/clock_period.tcl $(SDC_FUNC)
 BACKEND_REPORTS := $(FLOW_BUILD)/reports
 
 .PHONY: flow-clock-tree flow-cts flow-route flow-eco flow-eco-hold flow-finish backend
@@ -73,3 +73,13 @@ hold-estimate: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.odb
 	  HOLD_TABLE=$(BACKEND_REPORTS)/hold_estimate.csv GATE_TABLE=$(BACKEND_REPORTS)/gate_estimate.csv \
 	  $(OPENROAD) scripts/hold_estimate.tcl)
 	grep -E '^(hold estimate|on the|gate clock|[0-9]+ pins over|no pin over)' $(FLOW_LOGS)/hold_estimate.log
+
+# worst setup paths into each lane's result and row head registers at SS
+.PHONY: loop-slack
+RUN_NAME ?=
+$(BACKEND_REPORTS)/loop_slack.txt: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef scripts/loop_slack.tcl $(SDC_FUNC)
+	$(call flow_run,loop_slack,LOOP_RUN=$(RUN_NAME) LOOP_ODB=$(FLOW_BUILD)/final.odb LOOP_SPEF=$(FLOW_BUILD)/final.spef \
+	  LOOP_REPORT=$@ $(OPENROAD) scripts/loop_slack.tcl)
+	grep 'least loop slack' $(FLOW_LOGS)/loop_slack.log
+
+loop-slack: $(BACKEND_REPORTS)/loop_slack.txt

@@ -62,9 +62,9 @@ define flow_run
 	fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/open.tcl
+FLOW_COMMON := flow/settings.tcl flow/constraints/clock_period.tcl flow/open.tcl
 
-$(FLOW_STAMPS)/synth: $(FLOW_FILES) flow/synth.tcl flow/settings.tcl $(FLOW_LIBS) FORCE
+$(FLOW_STAMPS)/synth: $(FLOW_FILES) flow/synth.tcl flow/settings.tcl flow/constraints/clock_period.tcl $(FLOW_LIBS) FORCE
 	$(call flow_stamp,MAC_LANES=$(MAC_LANES))
 
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth

@@ -36,7 +36,7 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_cell {BUFx2_ASAP7_75t_R A Y}
 
 # synthesis
-set clock_period_ps 1250
+source [file dirname [info script]]/constraints/clock_period.tcl
 # ABC maps for the period less 250 ps, left for wires and the placed repair
 set abc_delay_ps [expr {$clock_period_ps - 250}]
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

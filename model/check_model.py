@@ -52,7 +52,10 @@ check("select west", model.predict(4, 7, 3, 4), 7)
 check("gradient", model.predict(5, 5, 20, 10), 15)
 check("gradient clamped", model.predict(5, 10, 20, 30), 10)
 check("average negative", model.predict(3, -3, -4, 0), -4)
-check("selection 7", model.predict(7, 5, 20, 10), 0)
+check("north-west", model.predict(6, 5, 20, 10), 10)
+check("average north-west", model.predict(7, 5, 20, 10), 7)
+check("average north-west negative", model.predict(7, -3, 20, -4), -4)
+check("average north-west beyond 16 bits", model.predict(7, 32767, -32768, 32766), 32766)
 
 # group edge rules
 check("edge origin", model.neighbours(plane, 0, 0), (0, 0, 0))
@@ -64,6 +67,17 @@ wrapped = group(config(width=2, height=1))
 wrapped.positions = [model.Position([32767, 0, 0], [0, 0, 0], 0), model.Position([1, -1, 0], [1, 1, 0], 0)]
 quantized = model.reconstruct(wrapped)
 check("wrap", (quantized[0][0][1], quantized[1][0][1]), (-32768, -1))
+
+# 3x2 group, X with selections 6, 7, 6 over 7, 6, 7: the first row gives 32767, 32767 + 1 and -32768 - 1,
+# the second 32767 - 2, 32767 + 4 and ((-32765 - 32768) >> 1) - 2, each modulo 2^16
+edges = group(config(width=3, height=2))
+edges.positions = [model.Position([r, 0, 0], [s, 0, 0], 0) for r, s in [(32767, 6), (1, 7), (-1, 6), (-2, 7), (4, 6), (-2, 7)]]
+check("north-west edges and wrap", model.reconstruct(edges)[0], [[32767, -32768, 32767], [32765, -32765, 32767]])
+
+# single-column group, Y: -5, then -5 + 3 and -2 - 32767
+column = group(config(width=1, height=3))
+column.positions = [model.Position([0, r, 0], [0, s, 0], 0) for r, s in [(-5, 7), (3, 7), (-32767, 6)]]
+check("north-west single column", model.reconstruct(column)[1], [[-5], [-2], [32767]])
 
 # dequantization ties with a multiplier of 32 (2^-9)
 ties = group(config(multiplier=(32, 32, 31), width=4, height=1))

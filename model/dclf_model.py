@@ -207,6 +207,10 @@ def predict(selection, west, north, north_west):
         return west if abs(north - north_west) < abs(west - north_west) else north
     if selection == 5:
         return max(min(west, north), min(max(west, north), west + north - north_west))
+    if selection == 6:
+        return north_west
+    if selection == 7:
+        return (west + north_west) >> 1
     return 0
 
 

@@ -57,14 +57,13 @@ group \
 
 # checks of the placed database
 if [[ " ${failed[*]} " == *" flow "* ]]; then
-  for name in early eco floorplan fault-macro-off-edge fault-signal-layers; do
+  for name in early floorplan fault-macro-off-edge fault-signal-layers; do
     echo "FAIL $name, not run: the flow failed"
     failed+=("$name")
   done
 else
   group \
     early "ci-early THREADS=$check_jobs" \
-    eco "eco-bench THREADS=4" \
     floorplan "check-floorplan" \
     fault-macro-off-edge "fault-macro-off-edge" \
     fault-signal-layers "fault-signal-layers"

@@ -25,7 +25,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 }
 
 # registers on port paths, held to 5% of the period from the mean
-set port_limit_ps [expr {0.05 * 1250.0}]
+set port_limit_ps [expr {0.05 * $clock_period_ps}]
 set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_* rst_n scan_in*}]
 set port_registers [concat \
   [get_fanout -from $stream_inputs -flat -endpoints_only -only_cells] \

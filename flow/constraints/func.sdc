@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_period.tcl]
 
 # clk
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $clock_period_ps [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -34,23 +35,28 @@ set_load 10 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
+# The neighbours run on the same clock, so the port budgets keep their share of the period: 44% outside on
+# inputs and 48% on outputs and on the downstream ready, as 550 and 600 ps were at 1,250 ps.
+set input_outside [expr {0.44 * $clock_period_ps}]
+set output_outside [expr {0.48 * $clock_period_ps}]
+
 # input stream, west
 set stream_in [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$outside -max 550 $stream_in
+set_input_delay {*}$outside -max $input_outside $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
-set_output_delay {*}$outside -max 600 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max $output_outside [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
 # output stream, east
 set stream_out [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
-set_output_delay {*}$outside -max 600 $stream_out
+set_output_delay {*}$outside -max $output_outside $stream_out
 set_output_delay {*}$outside -min 0 $stream_out
-set_input_delay {*}$outside -max 600 [get_ports m_axis_tready]
+set_input_delay {*}$outside -max $output_outside [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # reset and scan, south
 set south_in [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -max 550 $south_in
+set_input_delay {*}$outside -max $input_outside $south_in
 set_input_delay {*}$outside -min 0 $south_in
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -max $output_outside [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -51,8 +51,9 @@ fault-macro-off-edge:
 	grep '^FAIL macro_edges: .*north edge expected' $(FAULTS)/macro_off_edge.log
 
 fault-signal-layers:
-	rm -rf $(FAULTS)/signal_layers && mkdir -p $(FAULTS)/signal_layers/flow
+	rm -rf $(FAULTS)/signal_layers && mkdir -p $(FAULTS)/signal_layers/flow/constraints
 	cp flow/settings.tcl $(FAULTS)/signal_layers/flow/
+	cp flow/constraints/clock_period.tcl $(FAULTS)/signal_layers/flow/constraints/
 	cd $(FAULTS)/signal_layers && patch -s -p1 < $(CURDIR)/tests/faults/signal_layers_m8.patch
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) FLOW_SETTINGS=flow/settings.tcl \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FAULTS)/signal_layers_clean.log || true
