@@ -19,6 +19,7 @@
     "rtl/packet_parser.sv",
     "rtl/product_tree.sv",
     "rtl/quant_rows.sv",
+    "rtl/region_register.sv",
     "rtl/smoothing_adder_tree.sv",
     "rtl/sram_256x256.sv",
     "rtl/sram_256x64.sv",

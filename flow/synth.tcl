@@ -104,4 +104,20 @@ foreach unit $order {
 }
 puts $units [format "%-14s %-16s %8s %10s %7d" dclf "(top)" "" "" [expr {[dict exists $flops dclf] ? [dict get $flops dclf] : 0}]]
 close $units
+
+# regional copies of the stall and the reset
+# Each copy drives the clock-gate and SRAM enables of one region, so a merged
+# copy would drive them across the whole block. The netlist is not written
+# unless all four of each survive.
+set copies [dict create stall {dclf/t:DFFHQN* dclf/c:u_stall.* %i} reset {dclf/t:DFFHQN* dclf/c:u_rst_* %i}]
+set counts {}
+dict for {copy selection} $copies {
+  set names [string trim [tee -q -s result.string select -list {*}$selection]]
+  lappend counts "[llength [lsearch -all -inline -not [split $names "\n"] {}]] of the $copy"
+}
+log "regional copies: [join $counts {, }], 4 of each expected"
+dict for {copy selection} $copies {
+  select -assert-count 4 {*}$selection
+}
+
 write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
