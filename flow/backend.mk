@@ -83,3 +83,13 @@ $(BACKEND_REPORTS)/loop_slack.txt: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.s
 	grep 'least loop slack' $(FLOW_LOGS)/loop_slack.log
 
 loop-slack: $(BACKEND_REPORTS)/loop_slack.txt
+
+# setup slack at SS by path class, on the final database with its SPEF, or on
+# a placed database with ideal clocks when SLACK_SPEF is empty
+.PHONY: slack-table
+SLACK_ODB ?= $(FLOW_BUILD)/final.odb
+SLACK_SPEF ?= $(FLOW_BUILD)/final.spef
+slack-table: $(SLACK_ODB) $(SLACK_SPEF) $(FLOW_LIBS)
+	$(call flow_run,slack_table,SLACK_RUN=$(RUN_NAME) SLACK_ODB=$(SLACK_ODB) SLACK_SPEF=$(SLACK_SPEF) \
+	  SLACK_REPORT=$(BACKEND_REPORTS)/slack_table.txt $(OPENROAD) scripts/slack_table.tcl)
+	sed -n '/^class/,/^port registers/p' $(BACKEND_REPORTS)/slack_table.txt
