@@ -1,7 +1,7 @@
 Plan
 ====
 
-``dclf`` is the DC reconstruction and low-frequency coefficient stage of one JPEG XL decode pipe. It receives quantized DC residuals on a 128-bit AXI4-Stream, rebuilds the quantized DC of the X, Y and B channels, dequantizes it, applies chroma-from-luma and adaptive DC smoothing, transforms the DC samples of every large varblock into its low-frequency coefficients (LLF), and sends DC values and coefficients on a second 128-bit AXI4-Stream to AC reconstruction. The accelerator holds eight decode pipes with one ``dclf`` in each. The block is a flat ASAP7 macro of about 50,000 cells and nine SRAM macros, closed at 800 MHz at SS (0.63 V, 100 C), with hold met at FF, full scan and clock gating throughout. The ports, beat formats and arithmetic are specified in the Interface document. The reference model is ``model/dclf_model.py``.
+``dclf`` is the DC reconstruction and low-frequency coefficient stage of one JPEG XL decode pipe. It receives quantized DC residuals on a 128-bit AXI4-Stream, rebuilds the quantized DC of the X, Y and B channels, dequantizes it, applies chroma-from-luma and adaptive DC smoothing, transforms the DC samples of every large varblock into its low-frequency coefficients (LLF), and sends DC values and coefficients on a second 128-bit AXI4-Stream to AC reconstruction. The accelerator holds eight decode pipes with one ``dclf`` in each. The block is a flat ASAP7 macro of about 50,000 cells and nine SRAM macros, closed at 1 GHz at SS (0.63 V, 100 C) from release 2.0 on (800 MHz up to release 1.2), with hold met at FF, full scan and clock gating throughout. The ports, beat formats and arithmetic are specified in the Interface document. The reference model is ``model/dclf_model.py``.
 
 Units and pipeline
 ------------------
@@ -80,7 +80,7 @@ An all-8x8 group moves one position per cycle, since every stage accepts one pos
 Stalls and memories
 -------------------
 
-``m_axis_tready OR NOT m_axis_tvalid`` is captured at the east edge in four copies, one for each region. A refused beat stops every segment in the next cycle. The beat made in that cycle waits in the output slice's second entry. Since only a refused valid beat stops the block, a sink that waits for ``m_axis_tvalid`` before raising ``m_axis_tready`` sees the first beat.
+``m_axis_tready OR NOT m_axis_tvalid`` is captured in four copies, one for each region, each an instance of its own register wrapper placed in its region. A refused beat stops every segment in the next cycle. The beat made in that cycle waits in the output slice's second entry. Since only a refused valid beat stops the block, a sink that waits for ``m_axis_tvalid`` before raising ``m_axis_tready`` sees the first beat.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Each SRAM read port is followed by the consumer's stage register, which holds wi
 Clock, reset and scan
 ---------------------
 
-There is one clock, ``clk``, 1.25 ns in the ``func`` mode and 10 ns in the ``shift`` mode, with both streams synchronous to it. ``rst_n`` is registered at the south edge and copied once for each of the four regions. The pin register holds ``s_axis_tready`` and ``m_axis_tvalid`` low, and the regional copy releases them, so no port accepts a transfer while the logic behind it is in reset. While the reset is active the stall is forced off, so every clock-gate enable is on, and every SRAM enable is low. Datapath registers have no reset.
+There is one clock, ``clk``, 1.0 ns in the ``func`` mode and 10 ns in the ``shift`` mode, with both streams synchronous to it. ``rst_n`` is registered at the south edge and copied once for each of the four regions. The pin register holds ``s_axis_tready`` and ``m_axis_tvalid`` low, and the regional copy releases them, so no port accepts a transfer while the logic behind it is in reset. While the reset is active the stall is forced off, so every clock-gate enable is on, and every SRAM enable is low. Datapath registers have no reset.
 
 Every group of registers is clocked through a ``clock_gate`` (an ICG cell whose test enable is ``scan_en``), and every SRAM enable is low while ``scan_en`` is high. After the floorplan a script replaces every flip-flop with SDFHx1, and after global placement it stitches eight chains by location. Once the clock tree is built, and before any hold repair, each chain is reordered so that its links join flops whose clock paths part late. A chain keeps its flops, its ends and the location order, and each step may only take a flop up to 40 places ahead or one on the same leaf net within 15 um. SDFHx1 has only an inverted output, so the shifted data inverts at every stage of a chain.
 
@@ -206,11 +206,13 @@ Timing budgets
    * - Budget
      - Figure
    * - period at SS
-     - 1,250 ps, less 35 ps setup uncertainty, with a 5% derate on cells and nets, early and late, and 10% on the macros, which have typical views only
+     - 1,000 ps, less 35 ps setup uncertainty, with a 5% derate on cells and nets, early and late, and 10% on the macros, which have typical views only
    * - input stream
-     - 550 ps outside, so about 1,250 - 550 - 35 = 665 ps from the pin to the first register, which is the input slice's register at the west edge
+     - 440 ps outside (44% of the period), counted from the registers' mean clock arrival, so about 1,000 - 440 - 35 = 525 ps from the pin to the first register, which is the input slice's register at the west edge
    * - output stream and ``m_axis_tready``
-     - 600 ps outside, so the output registers and the four ready copies stand at the east edge, within 615 ps of the clock less insertion delay
+     - 480 ps outside (48%), counted from the mean arrival, so about 485 ps from a port register at the mean to the pin; the output registers stand at the east edge, and the four registers that capture the ready each stand in their region
+   * - port registers
+     - clock within 50 ps (5% of the period) of the mean at every corner, aimed at 40 ps
    * - stall
      - the ready copies drive every clock-gate enable and SRAM enable of their region in one cycle, about 280 um across the block at most
    * - SRAM
@@ -218,7 +220,15 @@ Timing budgets
    * - hold
      - 10 ps uncertainty at FF; SRAM inputs met by the early branch of the tree, and hold buffers under 8% of cell area
    * - threshold voltage
-     - synthesis maps to RVT and LVT, and repair may use SLVT, at most 32% of cells
+     - synthesis maps to RVT and LVT, and repair may use SLVT, at most 32% of cells (the specification's limit); the power budget fits about 20%
+   * - hold buffers
+     - at most 5% of cell area
+   * - cell area
+     - at most 11,000 um2
+   * - cell and clock power at TT on the workload
+     - at most 10.7 mW: 7.89 mW of release 1.2 scaled to 1 GHz is 9.86 mW, SLVT on about 20% of cells adds about 0.35 mW, LVT tree buffers about 0.15 mW, and hold buffers and upsizing about 0.3 mW
+
+The budgets of the 1 GHz grade cover every timing target of the 800 MHz grade. The neighbours of a faster part run on the same faster clock, so the port budgets keep their share of the period. Each setup check is then stricter than at 1,250 ps with 550 and 600 ps outside: pin to register 525 ps against 665 ps, register to pin 485 ps against 615 ps, and register to register 965 ps against 1,215 ps. The hold checks do not depend on the period. A database that meets the 1 GHz constraints therefore meets those of 800 MHz. The ``shift`` mode keeps its 10 ns period and 4 ns tester budgets.
 
 Register moves
 --------------
@@ -235,29 +245,21 @@ RTL freeze
 
 The RTL is frozen with the outline above, at the state of the RTL files in commit af9c302, after the first clock-tree, routing and sign-off runs called for no change to them. A later RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in runs/ with that reason.
 
-Release 1.2 ECO
----------------
+Release 1.2
+-----------
 
-Release 1.2 adds predictor selections 6 and 7 (see the interface specification, Quantized DC) to the signed-off database of release 1.1 as a functional ECO. The RTL and scripts of release 1.1 stay as they are, so that ``make`` still rebuilds its database. The changes to the lane RTL, the model, the case generator and the testbench are patches in ``eco/``, which ``make eco-source`` applies to a copy in ``build/dclf_eco/src``. The ECO has its own design file (``eco/design.json``) and sign-off configuration (``signoff/dclf_eco.toml``), which includes the same locked limits, holds the result to release 1.1's final database in a ``[frozen]`` table and bounds the cells that the patch adds and moves.
+Release 1.2 added predictor selections 6 and 7 (see the interface specification, Quantized DC) as a functional ECO on the database of release 1.1. Its patches, netlist delta, held-wire route step and sign-off configuration stay at its release commit, which rebuilds both databases with the limits file that it holds. From release 2.0 on the change is part of the RTL, the model, the case generator and the testbench. In each lane, stage a decodes every selection from 1 to 7, and stage b holds two more flags, one for NW and one for the average of W and NW. NW + residual comes from stage-b registers, off the loop. The selection-7 sum holds W, so it is on the loop beside the selection-3 sum.
 
-In each lane, stage a decodes every selection from 1 to 7, and stage b gains two flags, one for NW and one for the average of W and NW, which are six scan flip-flops in all. NW + residual comes from stage-b registers, off the loop. The selection-7 sum holds W, so it is on the loop beside the selection-3 sum. Both new terms are ORed after the old result, ahead of the D pins of q and of the three row head registers.
+Release 2.0
+-----------
 
-No resynthesized cone can serve as the patch, because only register names match between two netlists, and the cones of q, the head rows and the pick flags take in the whole stage-b datapath. The patch is instead a small module of its own (``eco/lane_delta.sv``), mapped to the kit's cells by Yosys and ABC, which ``eco/netlist.tcl`` stitches into each lane by querying the registers and nets that it reads and drives. The new flags take the clock leaf net of the other pick flags and join the scan chain ahead of the residual flag. The shared position flags of ``u_rows`` get one buffer in each lane. The sign-off checks ``equiv`` against a synthesis of the patched RTL by the frozen synthesis script, and ``rtl`` against the patched RTL, prove the edit.
+Release 2.0 is the 1 GHz grade of the same block, with the function of release 1.2, implemented again from the RTL in the frozen outline with the same pin plan, macros, power grid, modes and uncertainties. Its budgets are in the timing budgets above.
 
-The final database of release 1.1 has fillers in every free site. The placement step removes the fillers within 1.5 um of the new cells' places (three times the area of the new cells), legalizes the new cells with every other cell and filler locked, and fills the gaps again. Existing cells change only by a swap to the same cell in another threshold voltage, which has the same footprint and pins.
+The first step is a table of the worst setup slack and the failing endpoints by path class at 1,000 ps (``make slack-table``), from release 1.2's routed database timed with the 1 GHz constraints and its own parasitics. Every change for the new period names the row that calls for it:
 
-The route keeps the wiring of every net that the patch does not touch. In a scratch session from the patched DEF, every such net becomes special wiring with its own shapes, the scratch design is cropped to 10 um around the pins of the nets to route, and only the changed nets are routed. The kept nets whose M1 or M2 metal covers a pin of a cell that lies wholly on changed nets are routed again too, because the new cells stand where fillers were, under kept wiring. When the first pass ends with markers on wiring that it may not move, a second pass routes the nets named in the markers, with the first pass's wiring held. The wiring is then encoded into the patched database and compared with its DEF net by net. Data-path cells on the slowest setup paths are swapped to LVT until the worst setup slack is 20 ps, with hold held to its value before the swaps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Budget
-     - Figure
-   * - loop slack on release 1.1 (run r10)
-     - +66.3 ps at least, lane 2 from q to a head row; one more OR level and the selection-7 sum cost about 45 to 60 ps
-   * - cells added
-     - 693 in all: 227 mapped cells, two flags and two buffers in each lane, 86.4 um2
-   * - area against release 1.1's target
-     - 10,243.7 + 86.4 = 10,330.1 um2, under 10,437 um2
-   * - ECO stage
-     - under 30 minutes at 8 threads, so that one ``make signoff`` with both sign-off runs stays under five hours
+- Logic written as a chain is rebalanced in the RTL where its path report shows the depth, such as the transform's result saturation.
+- A register moves across logic only off the reconstruction loop, which keeps one register per position, and only where throughput and the behaviour at the ports stay as specified. A move changes the setup bound of the paths on both sides of the register and their hold bound (Asymptotically Efficient Retiming under Setup and Hold Constraints, problem statement), so each moved register's new short paths are timed at FF before it is kept.
+- The SRAM branch leads the registers by about 180 to 290 ps at SS, so a path into an SRAM pin has about 1,000 - 35 - 50 - 290 = 625 ps. The address selects of the ring banks and of the quantized row store leave out the stall and the grants, because an address counts only while its macro is enabled. The quantized row store's enable takes the run from its own three registers (the stall copy, the ring's full flag and the smoothing flush) through a gate of its own, and the top-left flag of the scheduler's next scan row is registered. The ring banks' enables, whose worst paths start in the transform's fetch control, and the dequantized rows' enables are left to the repair after the tree. Registering them a cycle early beside the macro pins would need the transform's fetch control and the smoothing flush in next-state form.
+- Each copy of the stall and of the reset is an instance of its own register wrapper, placed in its region, because synthesis merges copies written as one vector register into a single flip-flop. The synthesis script counts the copies and stops if any is merged.
+- The loop and other register-to-register paths take SLVT cells where the path report shows the need. Synthesis maps to RVT and LVT for a delay target derived from the period, and repair may use SLVT. Flip-flops and the clock tree stay RVT or LVT unless a report shows the need.
+- The clock tree holds the port registers within about 40 ps of the mean at every corner, puts each lane's q and head clock gates on one leaf net with equal gated depth, keeps the SRAM lead of at least 60 ps at FF and bounds it at SS.
