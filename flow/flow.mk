@@ -10,8 +10,8 @@ FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) FLOW
 OPENROAD := openroad -no_init -exit
 
 # Liberty, unpacked at run time
-# slow and fast views of RVT, LVT and SLVT; the flow through placement reads
-# the slow RVT and LVT ones, the later stages the rest.
+# slow and fast views of RVT, LVT and SLVT; synthesis reads the slow RVT and
+# LVT ones, the stages through placement every slow one, the later stages all.
 LIB_SOURCE := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_LIBS := $(foreach vt,R L SL,$(foreach corner,SS FF, \
   $(FLOW_BUILD)/lib/asap7sc7p5t_AO_$(vt)VT_$(corner)_nldm_211120.lib \
@@ -94,7 +94,7 @@ $(FLOW_STAMPS)/global_place: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl $(SDC_F
 $(FLOW_BUILD)/global_place.odb: $(FLOW_STAMPS)/global_place
 	$(call flow_run,global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW_STAMPS)/place: $(FLOW_BUILD)/global_place.odb flow/place.tcl scripts/scan_stitch.tcl $(SDC_FUNC) $(FLOW_COMMON) FORCE
+$(FLOW_STAMPS)/place: $(FLOW_BUILD)/global_place.odb flow/place.tcl scripts/scan_stitch.tcl scripts/region_copies.tcl $(SDC_FUNC) $(FLOW_COMMON) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/place

@@ -7,7 +7,7 @@ import klayout.lay as lay
 build = os.environ["BUILD_DIR"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-        "fakeram_256x64.lef", "fakeram7_256x256.lef"]
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeram7_256x256.lef"]
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [os.path.join(platform, name) for name in lefs]

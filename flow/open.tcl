@@ -5,7 +5,7 @@ if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
 set_thread_count [expr {min($thread_count, 8)}]
 suppress_message STA 1212
 
-foreach lib [concat $slow_libs $macro_libs] {
+foreach lib [concat $stage_libs $macro_libs] {
   read_liberty $lib
 }
 

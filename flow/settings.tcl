@@ -5,11 +5,18 @@ file mkdir $reports
 
 # libraries
 # Liberty copies are unpacked into the build folder by the make rules.
+# Synthesis maps to RVT and LVT, and the repairs from placement onwards may
+# also use SLVT, so the layout can hold all three flavours.
 set lib_folder $build/lib
-set cell_vts {R L}
+set synth_vts {R L}
+set cell_vts {R L SL}
 set slow_libs {}
-foreach vt $cell_vts {
+foreach vt $synth_vts {
   lappend slow_libs {*}[lsort [glob $lib_folder/asap7sc7p5t_*_${vt}VT_SS_*.lib]]
+}
+set stage_libs {}
+foreach vt $cell_vts {
+  lappend stage_libs {*}[lsort [glob $lib_folder/asap7sc7p5t_*_${vt}VT_SS_*.lib]]
 }
 set macro_masters {fakeram_256x64 fakeram7_256x256}
 set macro_libs {}
@@ -31,6 +38,11 @@ set flop_vt R
 set flop_cell DFFHQNx1_ASAP7_75t_$flop_vt
 set scan_cell SDFHx1_ASAP7_75t_$flop_vt
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQNx1* DHL* DLL* SDFL* ICG*}
+# No SLVT flop, buffer or clock inverter is usable, because the clock-net
+# repair takes its buffers from every usable one and SLVT leaks about 100
+# times RVT. The tree and the flops stay RVT or LVT, and data paths are
+# buffered in LVT.
+lappend dont_use_cells DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL BUF*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_cell {BUFx2_ASAP7_75t_R A Y}
@@ -91,4 +103,5 @@ set m9_pitch 10.800
 # placement
 set place_density 0.60
 set place_timing_driven 1
+set place_setup_margin_ps 30
 set thread_count 8

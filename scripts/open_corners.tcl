@@ -9,9 +9,9 @@ suppress_message STA 1212
 # the build folder or packed in the kit, so that every corner holds exactly the
 # cells of the slow one.
 proc corner_libs {corner} {
-  global slow_libs lib_folder platform
+  global stage_libs lib_folder platform
   set libs {}
-  foreach lib $slow_libs {
+  foreach lib $stage_libs {
     set name [string map [list _SS_ _${corner}_] [file tail $lib]]
     set found {}
     foreach candidate [list $lib_folder/$name $platform/lib/NLDM/$name $platform/lib/NLDM/$name.gz] {
@@ -49,11 +49,12 @@ proc clock_arrival {pin corner side} {
   return [tcl::mathfunc::$side {*}$found]
 }
 
-# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
-# general exclusion of *xp* cells bars from every other repair. A repair
-# that runs out of buffers leaves the rest to the later stages.
+# Hold repair may use the kit's RVT and LVT delay cells (HB1xp67 to
+# HB4xp67), which the general exclusion of *xp* cells bars from every other
+# repair. A repair that runs out of buffers leaves the rest to the later
+# stages.
 proc repair_hold {margin_ps max_percent} {
-  set delay_cells [get_lib_cells */HB*xp67_*]
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells
   set failed [catch {repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $max_percent -verbose} message]
   set_dont_use $delay_cells
@@ -71,7 +72,7 @@ if {![info exists stage_corners]} {
 define_corners {*}$stage_corners
 foreach corner $stage_corners {
   switch $corner {
-    slow {set libs $slow_libs}
+    slow {set libs $stage_libs}
     typical {set libs [corner_libs TT]}
     fast {set libs [corner_libs FF]}
   }
