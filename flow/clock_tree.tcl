@@ -19,10 +19,78 @@ proc um {value} {
   return [expr {double($value) / [$block getDbUnitsPerMicron]}]
 }
 
-# Clock arrival at FF midway between early and late, as the mean arrival
-# of the port budgets counts it. The derates are left to the checks.
+# Clock arrival midway between early and late, as the mean arrival of the
+# port budgets counts it. The derates are left to the checks.
+proc middle_arrival {pin corner} {
+  return [expr {([clock_arrival $pin $corner min] + [clock_arrival $pin $corner max]) / 2}]
+}
+
 proc fast_arrival {pin} {
-  return [expr {([clock_arrival $pin fast min] + [clock_arrival $pin fast max]) / 2}]
+  return [middle_arrival $pin fast]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc mean_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [middle_arrival $pin $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Clock pins of the registers behind a clock gate, with the number of tree
+# buffers between the gate and each of them.
+proc gated_registers {gate} {
+  set found {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  set depth 0
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[[$load getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+          # the tree builder's dummy loads drive nothing
+          set child [[[$load getInst] findITerm Y] getNet]
+          if {$child ne "NULL"} {
+            lappend next $child
+          }
+        } elseif {[string match *DF* $master]} {
+          lappend found [list [sta_pin $load] $depth]
+        }
+      }
+    }
+    set frontier $next
+    incr depth
+  }
+  return $found
+}
+
+# Puts count tree buffers in series behind a clock gate.
+proc delay_gate {gate count} {
+  global clock_buffer
+  lassign [[$gate findITerm GCLK] getAvgXY] found x y
+  for {set step 0} {$step < $count} {incr step} {
+    set output [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [sta_pin $load]
+      }
+    }
+    set made [insert_buffer -buffer_cell $clock_buffer -net [get_nets [$output getName]] -load_pins $loads -location [list [um $x] [um $y]] \
+      -buffer_name clock_balance_buffer -net_name clock_balance]
+    [[[sta::sta_to_db_inst $made] findITerm Y] getNet] setSigType CLOCK
+  }
 }
 
 proc latest_arrival {pins} {
@@ -36,7 +104,7 @@ proc latest_arrival {pins} {
 proc sink_pins {branch} {
   set pins {}
   foreach iterm [dict get $branch sinks] {
-    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend pins [sta_pin $iterm]
   }
   return $pins
 }
@@ -348,12 +416,65 @@ foreach gate [$block getInsts] {
 puts "$split buffers for far registers of gated leaves, [expr {[clock seconds] - $started}] s"
 estimate_parasitics -placement
 
+# loop clock gates
+# Each lane's loop runs from its q register to itself and to the three row
+# head registers, each group behind a clock gate of its own. The head gates
+# join the q gate on its leaf net, and every one of the four gets the same
+# number of buffers behind it, so that the loop's launch and capture share
+# their clock path up to the gates. The q gate stays where the tree builder
+# put it, because the paths into q and from it to the row store and to
+# dequantization are timed against it.
+set lane_gates [dict create]
+foreach gate [get_cells -quiet u_rows.g_lane*.u_lane.u_q_gate.u_icg] {
+  set name [get_full_name $gate]
+  dict set lane_gates [string range $name 0 [string first .u_q_gate $name]-1] [list [sta::sta_to_db_inst $gate]]
+}
+foreach gate [get_cells -quiet u_rows.g_lane*.u_lane.g_head*.u_head_gate.u_icg] {
+  set name [get_full_name $gate]
+  dict lappend lane_gates [string range $name 0 [string first .g_head $name]-1] [sta::sta_to_db_inst $gate]
+}
+if {[dict size $lane_gates] != 3} {
+  error "[dict size $lane_gates] lanes with q and head clock gates found, 3 expected"
+}
+set lane_moved 0
+set lane_buffers 0
+dict for {lane gates} $lane_gates {
+  if {[llength $gates] != 4} {
+    error "$lane has [llength $gates] q and head clock gates, 4 expected"
+  }
+  set leaf [[[lindex $gates 0] findITerm CLK] getNet]
+  foreach gate [lrange $gates 1 end] {
+    set pin [$gate findITerm CLK]
+    if {[$pin getNet] ne $leaf} {
+      $pin disconnect
+      $pin connect $leaf
+      incr lane_moved
+    }
+  }
+  set depths {}
+  foreach gate $gates {
+    set levels [lsort -unique -integer [lmap entry [gated_registers $gate] {lindex $entry 1}]]
+    if {[llength $levels] > 1} {
+      puts "[$gate getName] has registers at [join $levels {, }] buffers behind it"
+    }
+    lappend depths [lindex $levels end]
+  }
+  set deepest [tcl::mathfunc::max {*}$depths]
+  foreach gate $gates depth $depths {
+    delay_gate $gate [expr {$deepest - $depth}]
+    incr lane_buffers [expr {$deepest - $depth}]
+  }
+}
+puts "$lane_moved head clock gates moved to their lane's q gate net, $lane_buffers buffers behind shallower gates"
+estimate_parasitics -placement
+
 # gated subtrees
 # The tree builder balances the subtrees of the clock gates against each
 # other coarsely, and buffer delay shrinks more than wire delay at FF, so
 # the early subtrees come out up to 40 ps before the mean there. A subtree
 # whose registers arrive more than balance_slack_ps early gets buffers in
-# series behind its gate, counted at the fast corner.
+# series behind its gate, counted at the fast corner. The four loop gates
+# of a lane are judged together and get the same count.
 set balance_slack_ps 10.0
 set buffer_step_ps 15.0
 set all_registers {}
@@ -362,65 +483,37 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend all_registers $pin
   }
 }
-set total 0.0
-foreach pin $all_registers {
-  set total [expr {$total + [fast_arrival $pin]}]
+set mean [mean_arrival $all_registers fast]
+set units {}
+set in_lane [dict create]
+foreach gates [dict values $lane_gates] {
+  lappend units $gates
+  foreach gate $gates {
+    dict set in_lane [$gate getName] 1
+  }
 }
-set mean [expr {$total / [llength $all_registers]}]
-set balanced 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[$gate getMaster] getName]] && ![dict exists $in_lane [$gate getName]] \
+    && [[$gate findITerm GCLK] getNet] ne "NULL"} {
+    lappend units [list $gate]
   }
-  set gated [[$gate findITerm GCLK] getNet]
-  if {$gated eq "NULL"} {
-    continue
-  }
+}
+set balanced 0
+foreach gates $units {
   set registers {}
-  set frontier [list $gated]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set master [[[$load getInst] getMaster] getName]
-        if {[string match BUF* $master]} {
-          # the tree builder's dummy loads drive nothing
-          set child [[[$load getInst] findITerm Y] getNet]
-          if {$child ne "NULL"} {
-            lappend next $child
-          }
-        } elseif {[string match *DF* $master]} {
-          lappend registers [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-        }
-      }
-    }
-    set frontier $next
+  foreach gate $gates {
+    lappend registers {*}[lmap entry [gated_registers $gate] {lindex $entry 0}]
   }
   if {![llength $registers]} {
     continue
   }
-  set total 0.0
-  foreach pin $registers {
-    set total [expr {$total + [fast_arrival $pin]}]
-  }
-  set early [expr {$mean - $total / [llength $registers]}]
+  set early [expr {$mean - [mean_arrival $registers fast]}]
   set count [expr {int(round(($early - $balance_slack_ps) / $buffer_step_ps))}]
-  lassign [[$gate findITerm GCLK] getAvgXY] found x y
-  for {set step 0} {$step < $count} {incr step} {
-    set output [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach load [$output getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-      }
+  if {$count > 0} {
+    foreach gate $gates {
+      delay_gate $gate $count
+      incr balanced $count
     }
-    set made [insert_buffer -buffer_cell $clock_buffer -net [get_nets [$output getName]] -load_pins $loads -location [list [um $x] [um $y]] \
-      -buffer_name clock_balance_buffer -net_name clock_balance]
-    [[[sta::sta_to_db_inst $made] findITerm Y] getNet] setSigType CLOCK
-    incr balanced
   }
 }
 puts "$balanced buffers behind early clock gates, [expr {[clock seconds] - $started}] s"
@@ -511,6 +604,7 @@ foreach name [dict keys $branches] {
   }
 }
 estimate_parasitics -placement
+
 # idle tree buffers
 # A trunk buffer whose registers all moved to branches drives nothing (one
 # in run r09), and is removed with its net.

@@ -15,12 +15,24 @@ proc um {value} {
   return [expr {double($value) / [$block getDbUnitsPerMicron]}]
 }
 
+proc middle_arrival {pin corner} {
+  return [expr {([clock_arrival $pin $corner min] + [clock_arrival $pin $corner max]) / 2}]
+}
+
 proc fast_arrival {pin} {
-  return [expr {([clock_arrival $pin fast min] + [clock_arrival $pin fast max]) / 2}]
+  return [middle_arrival $pin fast]
 }
 
 proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc mean_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [middle_arrival $pin $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
 }
 
 # SRAM groups
@@ -97,6 +109,25 @@ proc group_leads {} {
       set latest [expr {max($latest, [fast_arrival [sta_pin $iterm]])}]
     }
     lappend leads [expr {$earliest - $latest}]
+  }
+  return $leads
+}
+
+# Lead of each group at SS: the latest driving register less the earliest
+# macro clock pin, which is what the register-to-SRAM paths lose.
+proc group_slow_leads {} {
+  global groups
+  set leads {}
+  foreach group $groups {
+    set latest 0.0
+    foreach pin [dict get $group drivers] {
+      set latest [expr {max($latest, [middle_arrival $pin slow])}]
+    }
+    set earliest 1e9
+    foreach iterm [dict get $group pins] {
+      set earliest [expr {min($earliest, [middle_arrival [sta_pin $iterm] slow])}]
+    }
+    lappend leads [expr {$latest - $earliest}]
   }
   return $leads
 }
@@ -192,9 +223,19 @@ estimate_parasitics -placement
 # group leads by sram_lead_aim_ps, which leaves room for the routed wires.
 # A group that then leads by more than sram_lead_max_ps gets delay stages
 # of its own. Each stage is measured at FF, where buffer delay is least.
+# At SS the register tree's buffers slow down more than the SRAM branch's
+# wires, so the lead grows to about three times its FF figure, and each
+# register-to-SRAM path loses it from the period. A group that leads by
+# more than sram_lead_slow_max_ps at SS also gets delay stages of its own,
+# as far as its FF lead stays at sram_lead_aim_ps. The bound of 350 ps
+# leaves 1,000 - 35 - 50 - 350 = 565 ps of the period, or about 525 ps once
+# the 5% derates of the two clock paths below the pin are taken off, for
+# the 500 ps of logic and wire that those paths need. Run r13's tree led
+# by at most 291 ps (a ring bank).
 set sram_lead_min_ps 60.0
 set sram_lead_aim_ps 75.0
 set sram_lead_max_ps 110.0
+set sram_lead_slow_max_ps 350.0
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_stages_max 24
 set leads [group_leads]
@@ -257,21 +298,33 @@ foreach group $groups {
   lset groups $index $group
   incr index
 }
+set slow_leads [group_slow_leads]
+puts "SRAM group leads at SS: [lmap lead $slow_leads {format %.1f $lead}]"
 set steps [lrepeat [llength $groups] 0.0]
+set slow_steps [lrepeat [llength $groups] 0.0]
 for {set round 0} {$round < 5} {incr round} {
   set changed 0
   set before $leads
+  set slow_before $slow_leads
   set counts {}
   for {set index 0} {$index < [llength $groups]} {incr index} {
     set lead [lindex $leads $index]
     set step [lindex $steps $index]
+    set slow_lead [lindex $slow_leads $index]
+    set slow_step [lindex $slow_steps $index]
     set count 0
     if {$lead > $sram_lead_max_ps} {
       set count [expr {$step > 0 ? max(1, int(0.8 * ($lead - $target_ps) / $step)) : 1}]
+    } elseif {$slow_lead > $sram_lead_slow_max_ps && $lead > $sram_lead_aim_ps + max($step, 3.0)} {
+      set room [expr {$step > 0 ? int(($lead - $sram_lead_aim_ps) / $step) : 1}]
+      set count [expr {$slow_step > 0 ? int(ceil(($slow_lead - $sram_lead_slow_max_ps) / $slow_step)) : 1}]
+      set count [expr {max(0, min($count, $room))}]
     }
     if {$count > 0 && [dict get [lindex $groups $index] delay_stages] + $count <= $delay_stages_max} {
       group_delay $index $count
       set changed 1
+    } else {
+      set count 0
     }
     lappend counts $count
   }
@@ -280,33 +333,17 @@ for {set round 0} {$round < 5} {incr round} {
   }
   estimate_parasitics -placement
   set leads [group_leads]
+  set slow_leads [group_slow_leads]
   for {set index 0} {$index < [llength $groups]} {incr index} {
     set count [lindex $counts $index]
     if {$count > 0} {
       lset steps $index [expr {max(3.0, ([lindex $before $index] - [lindex $leads $index]) / $count)}]
+      lset slow_steps $index [expr {max(5.0, ([lindex $slow_before $index] - [lindex $slow_leads $index]) / $count)}]
     }
   }
-  puts "round $round: group leads [lmap lead $leads {format %.1f $lead}]"
+  puts "round $round: group leads [lmap lead $leads {format %.1f $lead}] at FF, [lmap lead $slow_leads {format %.1f $lead}] at SS"
 }
 
-set report [open $reports/cts_sram.txt w]
-puts $report "$common delay stages in front of the register tree"
-puts $report [format "%-6s %8s %8s %8s  %s" group stages delays "lead ps" macros]
-set index 0
-foreach group $groups {
-  set names {}
-  foreach iterm [dict get $group pins] {
-    lappend names [[$iterm getInst] getName]
-  }
-  puts $report [format "%-6d %8d %8d %8.1f  %s" $index [dict get $group stages] [dict get $group delay_stages] \
-    [lindex $leads $index] [join $names " "]]
-  if {[lindex $leads $index] < $sram_lead_min_ps || [lindex $leads $index] > $sram_lead_max_ps} {
-    puts $report "  outside $sram_lead_min_ps to $sram_lead_max_ps ps"
-  }
-  incr index
-}
-close $report
-puts [exec cat $reports/cts_sram.txt]
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 
@@ -325,6 +362,253 @@ estimate_parasitics -placement
 reorder_scan_chains $scan_chains $reports/cts_scan_reorder.txt $reports/scan_chains_reordered.txt
 puts [exec cat $reports/cts_scan_reorder.txt]
 estimate_parasitics -placement
+
+# port registers
+# The port budgets count from the registers' mean clock arrival, and
+# sign-off holds every register on a port path within 5% of the period of
+# that mean at every corner. The reorder above picks each chain's last flop,
+# which drives scan_out, so this step follows it. A late unit (a clock gate
+# with its subtree, or the port registers of one ungated leaf) moves up its
+# clock path past one buffer whose input lies within port_reach_um, and an
+# early one gets a buffer of its own. Each round is measured at SS and FF,
+# and a move that does not bring its unit's worst offset closer to the mean
+# is undone. The loop clock gates of the lanes are left where they are.
+# A unit is one gate pin or a few registers, so it can take twice the wire
+# of a leaf.
+set port_reach_um 80.0
+set port_offset_aim_ps [expr {0.05 * $clock_period_ps - 15.0}]
+set port_rounds 4
+set all_registers {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
+    lappend all_registers $pin
+  }
+}
+set in_lane [dict create]
+foreach gate [get_cells -quiet {u_rows.g_lane*.u_lane.u_q_gate.u_icg u_rows.g_lane*.u_lane.g_head*.u_head_gate.u_icg}] {
+  dict set in_lane [[sta::sta_to_db_inst $gate] getName] 1
+}
+set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_* rst_n scan_in*}]
+set port_cells [lsort -unique [concat \
+  [get_fanout -from $stream_inputs -flat -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]]
+set port_registers {}
+foreach cell $port_cells {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $pin] && [string match *DF* [get_property $cell ref_name]]} {
+    lappend port_registers [sta::sta_to_db_pin $pin]
+  }
+}
+
+# Each port register's unit is the clock gate above it, or else its leaf
+# net, as {key {pins registers}}, where pins are the clock pins that move.
+proc port_units {} {
+  global port_registers in_lane
+  set pins [dict create]
+  set registers [dict create]
+  foreach iterm $port_registers {
+    set net [$iterm getNet]
+    set key leaf:[$net getName]
+    set gate {}
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate $inst
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$gate ne ""} {
+      if {[dict exists $in_lane [$gate getName]]} {
+        continue
+      }
+      set key gate:[$gate getName]
+      dict set pins $key [list [$gate findITerm CLK]]
+    } else {
+      dict lappend pins $key $iterm
+    }
+    dict lappend registers $key $iterm
+  }
+  set units [dict create]
+  dict for {key members} $registers {
+    dict set units $key [list [dict get $pins $key] $members]
+  }
+  return $units
+}
+
+proc port_offsets {units} {
+  global all_registers
+  set means [dict create]
+  foreach corner {slow fast} {
+    dict set means $corner [mean_arrival $all_registers $corner]
+  }
+  set offsets [dict create]
+  dict for {key unit} $units {
+    set low 1e9
+    set high -1e9
+    foreach iterm [lindex $unit 1] {
+      foreach corner {slow fast} {
+        set offset [expr {[middle_arrival [sta_pin $iterm] $corner] - [dict get $means $corner]}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+      }
+    }
+    dict set offsets $key [list $low $high]
+  }
+  return $offsets
+}
+
+proc worst_offset {range} {
+  lassign $range low high
+  return [expr {max(-$low, $high)}]
+}
+
+# Units are taken once, so that a moved unit keeps its pins and its name.
+set units [port_units]
+set offsets [port_offsets $units]
+set first_offsets $offsets
+set port_moves [dict create]
+set settled {}
+for {set round 0} {$round < $port_rounds} {incr round} {
+  set undo [dict create]
+  dict for {key unit} $units {
+    lassign [dict get $offsets $key] low high
+    if {$key in $settled || [worst_offset [list $low $high]] <= $port_offset_aim_ps} {
+      continue
+    }
+    set pins [lindex $unit 0]
+    set net [[lindex $pins 0] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + [um $x]}]
+      set sum_y [expr {$sum_y + [um $y]}]
+    }
+    set centre_x [expr {$sum_x / [llength $pins]}]
+    set centre_y [expr {$sum_y / [llength $pins]}]
+    set driver [$net getFirstOutput]
+    if {$high > -$low} {
+      # up past the driving buffer, where its input lies near the unit
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend settled $key
+        continue
+      }
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set parent_driver [$parent getFirstOutput]
+      if {$parent_driver eq "NULL"} {
+        lappend settled $key
+        continue
+      }
+      lassign [$parent_driver getAvgXY] found x y
+      if {abs([um $x] - $centre_x) + abs([um $y] - $centre_y) > $port_reach_um} {
+        lappend settled $key
+        continue
+      }
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $parent
+      }
+      dict set undo $key [list up $net]
+    } else {
+      set loads [lmap iterm $pins {sta_pin $iterm}]
+      set made [insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list $centre_x $centre_y] -buffer_name clock_port_buffer -net_name clock_port]
+      set buffer [sta::sta_to_db_inst $made]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      dict set undo $key [list down $buffer]
+    }
+  }
+  if {![dict size $undo]} {
+    break
+  }
+  estimate_parasitics -placement
+  set after [port_offsets $units]
+  set undone 0
+  dict for {key move} $undo {
+    if {[worst_offset [dict get $after $key]] < [worst_offset [dict get $offsets $key]]} {
+      dict lappend port_moves $key [lindex $move 0]
+      continue
+    }
+    lassign $move direction object
+    if {$direction eq "up"} {
+      foreach iterm [lindex [dict get $units $key] 0] {
+        $iterm disconnect
+        $iterm connect $object
+      }
+    } else {
+      set input [[$object findITerm A] getNet]
+      set output [[$object findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $object
+      odb::dbNet_destroy $output
+    }
+    lappend settled $key
+    incr undone
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+    set after [port_offsets $units]
+  }
+  set offsets $after
+  puts "port round $round: [dict size $undo] units moved, $undone undone, worst offset [format %.1f [tcl::mathfunc::max {*}[lmap range [dict values $offsets] {worst_offset $range}]]] ps"
+}
+
+set report [open $reports/cts_ports.txt w]
+puts $report "port registers [llength $port_registers] in [dict size $units] units, aim $port_offset_aim_ps ps at SS and FF"
+puts $report "offset from the mean in ps, least and most over SS and FF"
+puts $report [format "%-56s %19s %19s" "" "before" "after"]
+puts $report [format "%-56s %9s %9s %9s %9s  %s" unit least most least most moves]
+foreach key [lsort [dict keys $units]] {
+  lassign [dict get $first_offsets $key] low_before high_before
+  lassign [dict get $offsets $key] low high
+  set moves [expr {[dict exists $port_moves $key] ? [dict get $port_moves $key] : ""}]
+  puts $report [format "%-56s %9.1f %9.1f %9.1f %9.1f  %s" $key $low_before $high_before $low $high $moves]
+}
+close $report
+puts "port registers: worst offset [format %.1f [tcl::mathfunc::max {*}[lmap range [dict values $first_offsets] {worst_offset $range}]]] ps before, \
+[format %.1f [tcl::mathfunc::max {*}[lmap range [dict values $offsets] {worst_offset $range}]]] ps after"
+
+
+# SRAM leads once the port registers are set
+set leads [group_leads]
+set slow_leads [group_slow_leads]
+set report [open $reports/cts_sram.txt w]
+puts $report "$common delay stages in front of the register tree"
+puts $report "lead at FF from the earliest driving register, $sram_lead_min_ps to $sram_lead_max_ps ps"
+puts $report "lead at SS from the latest driving register, at most $sram_lead_slow_max_ps ps"
+puts $report [format "%-6s %8s %8s %8s %8s  %s" group stages delays "FF ps" "SS ps" macros]
+set index 0
+foreach group $groups {
+  set names {}
+  foreach iterm [dict get $group pins] {
+    lappend names [[$iterm getInst] getName]
+  }
+  puts $report [format "%-6d %8d %8d %8.1f %8.1f  %s" $index [dict get $group stages] [dict get $group delay_stages] \
+    [lindex $leads $index] [lindex $slow_leads $index] [join $names " "]]
+  if {[lindex $leads $index] < $sram_lead_min_ps || [lindex $leads $index] > $sram_lead_max_ps} {
+    puts $report "  outside $sram_lead_min_ps to $sram_lead_max_ps ps at FF"
+  }
+  if {[lindex $slow_leads $index] > $sram_lead_slow_max_ps} {
+    puts $report "  over $sram_lead_slow_max_ps ps at SS"
+  }
+  incr index
+}
+close $report
+puts [exec cat $reports/cts_sram.txt]
 
 # scan enable tree
 # Placement sees scan_en as a constant, so its net reaches this stage

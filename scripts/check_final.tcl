@@ -204,6 +204,60 @@ check sram_lead {
   result sram_lead [expr {![llength $short]}] $text
 }
 
+# Each macro's clock may lead that of every register whose path ends at one
+# of its inputs by at most 350 ps at SS, so that those paths keep their time.
+check sram_lead_slow {
+  set lead_max_ps 350.0
+  set worst -1e9
+  set worst_text ""
+  set long {}
+  foreach macro_pin $macro_pins {
+    set inst [$macro_pin instance]
+    set data_pins {}
+    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] ne "clk"} {
+        lappend data_pins $input
+      }
+    }
+    set macro_arrival [middle_arrival $macro_pin slow]
+    set latest -1e9
+    set latest_name ""
+    foreach start [get_fanin -to $data_pins -flat -startpoints_only -only_cells] {
+      set clock_pin [get_pins -quiet [get_full_name $start]/CLK]
+      if {![llength $clock_pin] || [string match ICG* [get_property $start ref_name]]} {
+        continue
+      }
+      set arrival [middle_arrival $clock_pin slow]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_name [get_full_name $start]
+      }
+    }
+    if {$latest_name eq ""} {
+      error "no register drives [get_full_name $inst]"
+    }
+    set lead [expr {$latest - $macro_arrival}]
+    set line [format "%s %.1f ps at SS, clock %.1f ps, latest driving register %s %.1f ps" \
+      [get_full_name $inst] $lead $macro_arrival $latest_name $latest]
+    puts "  lead $line"
+    if {$lead > $lead_max_ps} {
+      lappend long [get_full_name $inst]
+    }
+    if {$lead > $worst} {
+      set worst $lead
+      set worst_text $line
+    }
+  }
+  if {![llength $macro_pins]} {
+    error "no SRAM clock pin"
+  }
+  set text [format "%d macros, largest lead %s, at most %.0f ps allowed" [llength $macro_pins] $worst_text $lead_max_ps]
+  if {[llength $long]} {
+    append text ", long: [join $long {, }]"
+  }
+  result sram_lead_slow [expr {![llength $long]}] $text
+}
+
 # clock-pin slew at TT
 check clock_slew {
   set slew_limit_ps 60.0

@@ -3,7 +3,7 @@ PLACED_ODB ?= $(BUILD)/place.odb
 FAULTS := $(BUILD)/faults
 
 .PHONY: check-floorplan check-final scan-shift-sim four-state-sim four-state-netlist faults
-.PHONY: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead fault-hold-load
+.PHONY: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead fault-sram-lead-slow fault-hold-load
 
 # own checks of the placed design, the scan chains and the reset
 # Each check also writes its output to the reports folder, named after the
@@ -38,7 +38,7 @@ four-state-netlist:
 	tclsh scripts/four_state_sim.tcl -netlist $(BUILD)/synth.v $(BUILD)/four_state_netlist 2>&1 | tee $(OWN_REPORTS)/four_state_netlist.txt
 
 # Each fault target passes when the check passes the item on the clean input and fails it on the damaged copy.
-faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead fault-hold-load fault-views
+faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead fault-sram-lead-slow fault-hold-load fault-views
 
 fault-macro-off-edge:
 	mkdir -p $(FAULTS)
@@ -85,6 +85,14 @@ fault-sram-lead:
 	ODB_IN=$(BUILD)/$(FINAL_STAGE) ODB_OUT=$(FAULTS)/sram_on_leaf.odb openroad -exit -no_init tests/faults/sram_on_leaf.tcl
 	! $(FLOW_ENV) STAGE_ODB=faults/sram_on_leaf.odb STAGE_SPEF= openroad -exit -no_init scripts/check_final.tcl > $(FAULTS)/sram_on_leaf.log
 	grep '^FAIL sram_lead: .*short: ' $(FAULTS)/sram_on_leaf.log
+
+fault-sram-lead-slow:
+	mkdir -p $(FAULTS)
+	$(FLOW_ENV) STAGE_ODB=$(FINAL_STAGE) STAGE_SPEF= openroad -exit -no_init scripts/check_final.tcl > $(FAULTS)/sram_lead_slow_clean.log || true
+	grep -q '^PASS sram_lead_slow' $(FAULTS)/sram_lead_slow_clean.log
+	ODB_IN=$(BUILD)/$(FINAL_STAGE) ODB_OUT=$(FAULTS)/sram_lead_late.odb openroad -exit -no_init tests/faults/sram_lead_late.tcl
+	! $(FLOW_ENV) STAGE_ODB=faults/sram_lead_late.odb STAGE_SPEF= openroad -exit -no_init scripts/check_final.tcl > $(FAULTS)/sram_lead_late.log
+	grep '^FAIL sram_lead_slow: .*long: ' $(FAULTS)/sram_lead_late.log
 
 fault-hold-load:
 	mkdir -p $(FAULTS)
