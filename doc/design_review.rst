@@ -177,3 +177,53 @@ Release 1.2 adds predictor selections 6 and 7 to the database of release 1.1 as 
      - An odd number of added inverting scan flip-flops flips a chain's output polarity.
      - The scan description is traced again from the ECO's database, and the shift simulation and the final check run on it.
      - The shift simulation and scan description of run r11 on the ECO's final database, and again in the clean run r13: chain 0 takes all six new flip-flops, an even count, and stays upright.
+
+Release 2.0
+-----------
+
+Release 2.0 implements the block again at 1 GHz. Its plan was reviewed in the same way, with the locked limits of the new grade and the files of release 1.2, across ports, clock tree, SRAMs, stall, loop, hold, power and run time. The claim that the 1 GHz budgets cover every 800 MHz timing target and the estimate of the static drop (about 2.8 mV at about 66 mW) were worked again and stood. The faults found are F1 to F5. The last two rows are points carried over from release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - F1
+     - The output-port row of the plan read the port registers' clock offset (58.6 ps against the flow's 62.5 ps in run r13) as a slack. The port budgets count from the mean clock arrival, and the least output setup slack of run r13 is +213.3 ps, about +83 ps at 1 GHz. Sign-off holds the port registers within 5% of the period of the mean at every corner, 50 ps at 1 GHz, which the tree of release 1.2 misses. A short early branch for the output registers would widen the offset and take the 64.7 ps output hold margin at FF.
+     - high
+     - No short branch. The tree holds the port registers within about 40 ps of the mean at every corner, and the project's clock report takes its limit from the period.
+     - sign-off ``clocks`` at every corner on the release 2.0 database, and the clock report's port offset against 50 ps
+   * - F2
+     - ``stall <= {4{refused}}`` and ``rst_region <= {4{rst_pin}}``, synthesized by the flow's script, each come out as one flip-flop, which then drives every clock-gate enable and SRAM enable of the block.
+     - medium-high
+     - Each copy is an instance of its own register wrapper, placed in its region, and synthesis stops unless it finds exactly four copies of each.
+     - the copy count of the synthesis script, with its bad input, and the stall rows of the slack table
+   * - F3
+     - The SRAM lead is sized at FF (at least 60 ps) but is about 275 ps at SS (run r09), so a register-to-SRAM path has about 1,000 - 35 - 50 - 275 = 640 ps. The quantized row store's address select and the ring's bank enables and addresses depend on the stall and the ring's grants, so the stall path ends at SRAM pins too.
+     - medium-high
+     - A row of the slack table for SRAM inputs with the lead at SS taken into account, an upper bound on the lead at SS in the clock tree stage, and enables and addresses that fail computed a cycle early and registered beside the macro pins.
+     - the SRAM rows of the slack table, and the SRAM lead at FF and SS of the final check
+   * - F4
+     - A bound of 10.4 mW left 0.49 mW over the scaled 9.86 mW. SLVT leaks about 100 times as much as RVT at TT and switches with 10 to 23% more energy, so a 32% share costs about 0.5 mW and an SLVT tree 0.3 to 0.45 mW more.
+     - medium
+     - The bound is 10.7 mW, for about 20% SLVT, an LVT tree, hold buffers up to 5% and upsizing. SLVT goes only where a path needs it, and the tree and the flip-flops stay RVT or LVT unless a report shows the need.
+     - sign-off ``power`` on the workload, the clock power breakdown, and the SLVT share of the final check
+   * - F5
+     - Each lane's q registers and each of its head rows are clocked through separate clock gates, four gated nets, so the loop sees launch-late skew (about 32 ps after reconvergence credit on lane 0's path).
+     - low
+     - Each lane's four clock gates hang on one leaf net with equal gated depth, and the derate that remains is budgeted.
+     - the loop row of the slack table and ``make loop-slack`` on the release 2.0 database
+   * - P1
+     - The pending row of release 1.2's ECO stage time had a key with a colon, which the sign-off command reads as one of its own checks.
+     - low
+     - A row of the project's own takes a key without a colon. Release 1.2's row leaves the list with the ECO.
+     - ``signoff/pending``
+   * - P2
+     - Release 1.2's six new flip-flops all joined chain 0, which held 1,340 flip-flops against 1,334 or 1,335 for the others.
+     - low
+     - The chains are stitched again from the full netlist, so their lengths differ by one at most.
+     - the floorplan and scan check and the scan shift simulation on the release 2.0 database

@@ -18,7 +18,7 @@ Ports
      - 1
      - in
      - south
-     - core clock, 800 MHz in functional mode, 100 MHz in scan shift
+     - core clock, 1 GHz in functional mode, 100 MHz in scan shift
    * - ``rst_n``
      - 1
      - in

@@ -14,18 +14,3 @@ dclf,setup_slack_ns,0.033626
 dclf,synth_cells,64462
 dclf,timed_endpoints,45911
 dclf,wire_length_um,416588
-dclf_eco,bench_cycles,35797
-dclf_eco,bench_cycles_per_position_64x64,12
-dclf_eco,bench_cycles_per_position_8x8,1
-dclf_eco,cell_area_um2,10330
-dclf_eco,core_area_um2,41923.2
-dclf_eco,die_area_um2,43212.8
-dclf_eco,excepted_endpoints,0
-dclf_eco,exceptions,2
-dclf_eco,hold_slack_ns,0.006978
-dclf_eco,period_ns,1.25
-dclf_eco,power_mw,58.4672
-dclf_eco,setup_slack_ns,0.026295
-dclf_eco,synth_cells,65379
-dclf_eco,timed_endpoints,45935
-dclf_eco,wire_length_um,417566
