@@ -7,10 +7,12 @@ set setup_margin_ps 5
 set hold_margin_ps 5
 set gate_slew_ps 50.0
 
-# Hold misses down to this figure and slew misses are left to the second
-# round, which mends them by threshold-voltage swaps that keep every wire,
-# since any cell added here costs a full reroute of about two hours.
+# Hold misses down to this figure, setup misses down to the next one and
+# slew misses are left to the second round, which mends them by
+# threshold-voltage swaps that keep every wire, since any cell added here
+# costs a full reroute of about two hours.
 set hold_swap_ps -10.0
+set setup_swap_ps -30.0
 
 # A clock-gate pin up to 70 ps at TT gets a feed only when the round routes
 # again anyway, since a feed alone costs a full reroute. The final check
@@ -66,10 +68,11 @@ set report [open $reports/eco.txt w]
 puts $report "before  [figures]"
 set worst_gate [lindex [gate_slews] 0 1]
 set slew_misses [violations -max_slew]
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] * 1e12 >= $hold_swap_ps
+if {[sta::worst_slack_cmd max] * 1e12 >= $setup_swap_ps && [sta::worst_slack_cmd min] * 1e12 >= $hold_swap_ps
     && [violations {-max_capacitance -max_fanout}] == 0 && $worst_gate <= $gate_limit_ps} {
-  if {[sta::worst_slack_cmd min] < 0 || $slew_misses > 0} {
-    puts $report [format "left to the second round: hold %.1f ps, %d slew violations" [expr {[sta::worst_slack_cmd min] * 1e12}] $slew_misses]
+  if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $slew_misses > 0} {
+    puts $report [format "left to the second round: setup %.1f ps, hold %.1f ps, %d slew violations" \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] $slew_misses]
   }
   puts $report "nothing to repair"
   close $report

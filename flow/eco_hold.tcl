@@ -77,6 +77,92 @@ proc clock_cells {} {
 set report [open $reports/eco_hold.txt w]
 puts $report [format "before  setup %.1f ps  hold %.1f ps" [slack_ps max] [slack_ps min]]
 
+# setup swaps
+# The slowest data cell of each of the worst setup paths goes one flavour
+# faster, RVT to LVT or LVT to SLVT, in its own footprint. Flops, clock
+# cells and delay cells keep their masters, and buffers go no faster than
+# LVT, as the flow's cell selection has it. A swap that takes hold under the margin, or under its
+# value before the swaps where that is lower, is undone.
+proc faster_twin {master} {
+  if {[regexp {^(DFF|SDF|ICG|HB)} $master]} {
+    return ""
+  }
+  if {[string match *_ASAP7_75t_R $master]} {
+    set name [regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L]
+  } elseif {[string match *_ASAP7_75t_L $master] && ![regexp {^(BUF|CKINV)} $master]} {
+    set name [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]
+  } else {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */$name] 0]
+}
+
+set clock_insts [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      dict set clock_insts [[$iterm getInst] getName] 1
+    }
+  }
+}
+set setup_swaps 0
+set setup_undone 0
+set hold_floor [expr {min($hold_margin_ps, [slack_ps min])}]
+for {set round 0} {$round < 40 && [slack_ps max] < $setup_margin_ps} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+    -slack_max $setup_margin_ps -sort_by_slack]
+  set candidates [dict create]
+  foreach path $paths {
+    set slowest {}
+    set slowest_delay 0.0
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output" && $previous ne ""} {
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $slowest_delay && ![dict exists $clock_insts $name]} {
+          set other [faster_twin [get_property $inst ref_name]]
+          if {$other ne ""} {
+            set slowest [list $inst [get_property $inst ref_name] $other]
+            set slowest_name $name
+            set slowest_delay $delay
+          }
+        }
+      }
+      set previous $arrival
+    }
+    if {[llength $slowest] && ![dict exists $candidates $slowest_name]} {
+      dict set candidates $slowest_name $slowest
+    }
+  }
+
+  # The paths are read in full before any swap, since a swap rebuilds the
+  # timing graph under them.
+  set changed 0
+  dict for {name candidate} $candidates {
+    lassign $candidate inst master other
+    replace_cell $inst $other
+    if {[slack_ps min] < $hold_floor} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      incr setup_undone
+      continue
+    }
+    incr setup_swaps
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts $report [format "setup   %d swaps, %d undone for hold, setup %.1f ps  hold %.1f ps" \
+  $setup_swaps $setup_undone [slack_ps max] [slack_ps min]]
+
 # slew swaps
 # The driver of a net over its slew limit goes to LVT, which keeps its
 # footprint and wires. A swap stays only if the violations fall, setup keeps
