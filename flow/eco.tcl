@@ -10,9 +10,11 @@ set gate_slew_ps 50.0
 # Hold misses down to this figure, setup misses down to the next one and
 # slew misses are left to the second round, which mends them by
 # threshold-voltage swaps that keep every wire, since any cell added here
-# costs a full reroute of about two hours.
+# costs a full reroute of about two hours. In run r14 the routed database
+# had 14 setup misses down to -43.6 ps on extraction, which the repair met
+# with three threshold-voltage swaps alone.
 set hold_swap_ps -10.0
-set setup_swap_ps -30.0
+set setup_swap_ps -50.0
 
 # A clock-gate pin up to 70 ps at TT gets a feed only when the round routes
 # again anyway, since a feed alone costs a full reroute. The final check
