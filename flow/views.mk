@@ -6,7 +6,7 @@ VIEWS_FAULTS := $(FLOW_BUILD)/views_faults
 
 # Run-time copies of the sequential Liberty without the clock-gate arcs' when
 # condition, for the shift mode's sessions only.
-VIEWS_SEQ_LIBS := $(foreach vt,R L,$(foreach corner,SS FF,$(FLOW_BUILD)/views_lib/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+VIEWS_SEQ_LIBS := $(foreach vt,R L SL,$(foreach corner,SS FF,$(FLOW_BUILD)/views_lib/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
 
 $(FLOW_BUILD)/views_lib/%.lib: $(FLOW_BUILD)/lib/%.lib
 	@mkdir -p $(@D)
