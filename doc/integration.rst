@@ -3,7 +3,7 @@ Integration
 
 ``dclf`` is the DC reconstruction and LLF stage of one JPEG XL decode pipe, and the accelerator places one copy in each of its eight pipes. The block is a hard ASAP7 macro with one clock, a synchronous reset, a 128-bit AXI4-Stream input on the west edge, a 128-bit AXI4-Stream output on the east edge, and eight scan chains whose pins sit with the clock and reset on the south edge. Inside it holds about 71,000 cells and nine SRAM macros.
 
-The figures on this page are those of run r13 (release 1.2), from the final database of its ECO, the flow's reports on it and the whole sign-off run on it, and from the views, their checks, the trial integration and the own checks built and run on the same database, unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
+This page describes release 1.2 at 800 MHz, which is built from its own commit (3b9e958), and its views. The main line now builds release 2.0 at 1 GHz, whose views and figures will replace these once a clean run has signed it off. The figures on this page are those of run r13 (release 1.2), from the final database of its ECO, the flow's reports on it and the whole sign-off run on it, and from the views, their checks, the trial integration and the own checks built and run on the same database, unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
 
 Release 1.2
 -----------

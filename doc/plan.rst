@@ -115,13 +115,17 @@ There is one clock, ``clk``, 1.0 ns in the ``func`` mode and 10 ns in the ``shif
 
 Every group of registers is clocked through a ``clock_gate`` (an ICG cell whose test enable is ``scan_en``), and every SRAM enable is low while ``scan_en`` is high. After the floorplan a script replaces every flip-flop with SDFHx1, and after global placement it stitches eight chains by location. Once the clock tree is built, and before any hold repair, each chain is reordered so that its links join flops whose clock paths part late. A chain keeps its flops, its ends and the location order, and each step may only take a flop up to 40 places ahead or one on the same leaf net within 15 um. SDFHx1 has only an inverted output, so the shifted data inverts at every stage of a chain.
 
-The clock enters at the south pin and feeds one tree with two branches. The register branch is built by OpenROAD's tree builder over every flip-flop and clock gate, without its dummy loads and with BUFx6f driving the sink clusters. Behind each clock gate the builder balances coarsely, so a gated subtree whose registers arrive more than 10 ps before the mean at FF gets buffers in series behind its gate, and registers far from their leaf buffer get a leaf of their own.
+The clock enters at the south pin and feeds one tree with two branches. The register branch is built by OpenROAD's tree builder over every flip-flop and clock gate, without its dummy loads and with BUFx6f driving the sink clusters. Behind each clock gate the builder balances coarsely, so a gated subtree whose registers arrive more than 10 ps before the mean at FF gets buffers in series behind its gate, and registers far from their leaf buffer get a leaf of their own. Each lane's three head-row clock gates are moved onto the leaf net of its q gate, and the four gates are balanced as one unit, so that the reconstruction loop from q to q and from q to the head rows sees no launch-late skew from the gates' depth.
+
+The port budgets count from the registers' mean clock arrival, and sign-off holds the registers on port paths within 5% of the period of the mean at every corner, 50 ps at 1 GHz. After the scan chain reorder, which picks each chain's last flop and so the register behind ``scan_out``, the tree stage measures those registers at SS and FF. A clock gate or ungated leaf whose port registers arrive late moves up its clock path past one buffer, one that arrives early gets a buffer of its own, and a move that does not bring the worst register nearer the mean is undone. The aim is 35 ps, 15 ps inside the limit.
 
 The tree stage and the route stage repair hold with the kit's delay cells (HB1xp67 to HB4xp67) at margins of 5 and 16 ps, and then resize each hold buffer to the smallest of them that still meets its margin. The route stage's margin covers the worst error of its estimate against extraction on register paths (15.2 ps in run r07).
 
 After routing, the ECO round gives a clock gate whose clock pin is slower than 50 ps at TT a clock buffer halfway along its leaf wire, repairs slew and hold on extracted parasitics, and routes the design again. Hold misses that this leaves are met by moving clock buffers of the launch side to RVT or of the capture side to LVT. The two flavours share footprint and pins, so no wire changes.
 
-The SRAM clock pins are taken off before the tree is built and hang on the second branch, which starts at the pin so that its long wires load no register trunk. Macros whose clock pins face one channel share a group buffer (BUFx16f), and each group's wire runs north from the pin, across the logic band and into its channel with a repeater every 70 um. The ring banks' clock pins lie at the north ends of their channels, about 315 um of wire from the pin, so even this branch is slower at FF than the register branch would be. Delay stages (BUFx12) are therefore put in front of the register branch at the pin until every group leads the registers that drive it by 75 ps at FF, and each group that then leads by more than 110 ps gets delay stages (BUFx2) of its own. The lower bound of 60 ps meets the macros' 50 ps input hold and the 10 ps hold uncertainty by skew, and the upper bound keeps the read data, 218 ps after the macro clock, clear of the hold time of the registers that capture it. Both are judged at FF, where buffer delay shrinks most. At SS the lead is about three times larger, which the setup repair of the register-to-macro paths has to absorb.
+The SRAM clock pins are taken off before the tree is built and hang on the second branch, which starts at the pin so that its long wires load no register trunk. Macros whose clock pins face one channel share a group buffer (BUFx16f), and each group's wire runs north from the pin, across the logic band and into its channel with a repeater every 70 um. The ring banks' clock pins lie at the north ends of their channels, about 315 um of wire from the pin, so even this branch is slower at FF than the register branch would be. Delay stages (BUFx12) are therefore put in front of the register branch at the pin until every group leads the registers that drive it by 75 ps at FF, and each group that then leads by more than 110 ps gets delay stages (BUFx2) of its own. The lower bound of 60 ps meets the macros' 50 ps input hold and the 10 ps hold uncertainty by skew, and the upper bound keeps the read data, 218 ps after the macro clock, clear of the hold time of the registers that capture it. Both are judged at FF, where buffer delay shrinks most. At SS the lead is two to three times larger, which the setup repair of the register-to-macro paths has to absorb. At 1 GHz a path into a macro pin has 1,000 - 35 - 50 ps less the lead, so the lead at SS is bounded at 350 ps, which leaves about 525 ps of path after the derates on both clock paths. A group over the bound gets delay stages of its own as far as its lead at FF stays at 75 ps.
+
+The ECO rounds leave setup misses down to -30 ps, hold misses down to -10 ps and slew misses to threshold-voltage swaps, since any added cell costs a full reroute. The slowest data cell of each of the worst setup paths goes one flavour faster in its own footprint (RVT to LVT, LVT to SLVT, buffers to LVT at most), and a swap that takes hold under its floor is undone.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures of run r09's final database (placement, routing, slack and power, renewed with ``--only``; the rest from r05's whole sign-off run), against which the check ``record`` compares later runs; its rows of ``dclf_eco`` were written by ``signoff run signoff/dclf_eco.toml --record`` in run r12.
+Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures against which the check ``record`` compares later runs. From run r14 on it holds the figures of r14's whole sign-off run at 1 GHz. Runs r01 to r13 are of the 800 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0 (routing and kit deck)
      - 10,330.0 (693 cells added; 4,352 hold buffers, 3.06%)
      - record r13
+   * - r14
+     - 9a23fd3
+     - first development run of release 2.0 at 1 GHz in the main checkout: synthesis to final database (3 h 21 min at 8 threads), whole sign-off run with ``--record``, own checks; first ECO round's reroute stopped and its setup threshold set to -50 ps, second round's three swaps took setup from -43.6 to +8.9 ps
+     - +8.9 ps
+     - 0
+     - +0.9 ps
+     - 0
+     - 0 router markers, ``drc`` and ``lvs`` pass
+     - 10,516.1 (4,176 hold buffers, 2.83%; SLVT 1.1%)
+     - record r14
