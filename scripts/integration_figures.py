@@ -144,7 +144,7 @@ FIGURES = [
     ("Abstract", "abstract class and size", "abstract_size", r"class ``(\w+)``, ([\d.]+) by ([\d.]+) um with its origin at \((\d+), (\d+)\)"),
     ("Abstract", "abstract pins", "abstract_pins", r"It has (\d+) pins, the (\d+) signal pins"),
     ("Abstract", "obstructions", "obstructions",
-     r"from \((\d+), (\d+)\) to \(([\d.]+), ([\d.]+)\), on (M\d) to (M\d), on (V\d) to (V\d) and on the implant layers of the cells in use \(``(\w+)``, ``(\w+)``, ``(\w+)``, ``(\w+)``\)"),
+     r"from \((\d+), (\d+)\) to \(([\d.]+), ([\d.]+)\), on (M\d) to (M\d), on (V\d) to (V\d) and on the implant layers of the cells in use \(``(\w+)``, ``(\w+)``, ``(\w+)``, ``(\w+)``, ``(\w+)``, ``(\w+)``\)"),
     ("Abstract", "notch beyond the pin", "abstract_notch", r"the pin shape grown by ([\d.]+) um on its three inner sides"),
     ("Abstract", "notch on M4", "abstract_notch_M4", row("M4", 3)),
     ("Abstract", "notch on M5", "abstract_notch_M5", row("M5", 3)),
@@ -495,9 +495,11 @@ def clock_report(out, build, figures):
     means = {}
     for line in text.splitlines():
         fields = line.split()
-        if len(fields) == 6 and fields[0] in CORNERS:
+        # corner, earliest, latest, mean, skew, port offset, then the worst
+        # port register and its offset
+        if len(fields) in (6, 8) and fields[0] in CORNERS:
             corner = CORNERS[fields[0]]
-            values = [float(value) for value in fields[1:]]
+            values = [float(value) for value in fields[1:6]]
             means[corner] = values[2]
             out.put(f"clock_{corner}", " / ".join(f"{value:.1f}" for value in values), path)
     limit = re.search(r"port offset limit ([\d.]+) ps", text)
