@@ -196,34 +196,34 @@ Release 2.0 implements the block again at 1 GHz. Its plan was reviewed in the sa
      - The output-port row of the plan read the port registers' clock offset (58.6 ps against the flow's 62.5 ps in run r13) as a slack. The port budgets count from the mean clock arrival, and the least output setup slack of run r13 is +213.3 ps, about +83 ps at 1 GHz. Sign-off holds the port registers within 5% of the period of the mean at every corner, 50 ps at 1 GHz, which the tree of release 1.2 misses. A short early branch for the output registers would widen the offset and take the 64.7 ps output hold margin at FF.
      - high
      - No short branch. The tree holds the port registers within about 40 ps of the mean at every corner, and the project's clock report takes its limit from the period.
-     - sign-off ``clocks`` at every corner on the release 2.0 database, and the clock report's port offset against 50 ps. Development run r14: 32.2 ps at SS, 21.9 ps at TT and 17.7 ps at FF in the clock report, and 10 of 10 (32.2, 22.6 and 18.9 ps at SS, TT and FF) in its sign-off run.
+     - sign-off ``clocks`` at every corner on the release 2.0 database, and the clock report's port offset against 50 ps. Runs r14 (development) and r15 (the clean run of release 2.0, the same final database): 32.2 ps at SS, 21.9 ps at TT and 17.7 ps at FF in the clock report, and 10 of 10 (32.2, 22.6 and 18.9 ps at SS, TT and FF) in each sign-off run.
    * - F2
      - ``stall <= {4{refused}}`` and ``rst_region <= {4{rst_pin}}``, synthesized by the flow's script, each come out as one flip-flop, which then drives every clock-gate enable and SRAM enable of the block.
      - medium-high
      - Each copy is an instance of its own register wrapper, placed in its region, and synthesis stops unless it finds exactly four copies of each.
-     - the copy count of the synthesis script, with its bad input (on the vector registers of release 1.2 it counts one stall copy and no reset copy, and synthesis stops), and the stall rows of the slack table. Run r14: four copies of each, stall to clock-gate enables +40.5 ps and stall to SRAM pins +87.0 ps at SS.
+     - the copy count of the synthesis script, with its bad input (on the vector registers of release 1.2 it counts one stall copy and no reset copy, and synthesis stops), and the stall rows of the slack table. Runs r14 and r15: four copies of each; in run r14's slack table stall to clock-gate enables +40.5 ps and stall to SRAM pins +87.0 ps at SS.
    * - F3
      - The SRAM lead is sized at FF (at least 60 ps) but is about 275 ps at SS (run r09), so a register-to-SRAM path has about 1,000 - 35 - 50 - 275 = 640 ps. The quantized row store's address select and the ring's bank enables and addresses depend on the stall and the ring's grants, so the stall path ends at SRAM pins too.
      - medium-high
      - A row of the slack table for SRAM inputs with the lead at SS taken into account, an upper bound on the lead at SS in the clock tree stage, and enables and addresses that fail computed a cycle early and registered beside the macro pins.
-     - the SRAM rows of the slack table, and the SRAM lead at FF and SS of the final check. Run r14: SRAM enables and addresses +29.2 ps at SS with no failing endpoint, lead 60.7 ps least at FF and 257.9 ps most at SS.
+     - the SRAM rows of the slack table, and the SRAM lead at FF and SS of the final check. Run r14's slack table: SRAM enables and addresses +29.2 ps at SS with no failing endpoint. Runs r14 and r15: lead 60.7 ps least at FF and 257.9 ps most at SS.
    * - F4
      - A bound of 10.4 mW left 0.49 mW over the scaled 9.86 mW. SLVT leaks about 100 times as much as RVT at TT and switches with 10 to 23% more energy, so a 32% share costs about 0.5 mW and an SLVT tree 0.3 to 0.45 mW more.
      - medium
      - The bound is 10.7 mW, for about 20% SLVT, an LVT tree, hold buffers up to 5% and upsizing. SLVT goes only where a path needs it, and the tree and the flip-flops stay RVT or LVT unless a report shows the need.
-     - sign-off ``power`` on the workload, the clock power breakdown, and the SLVT share of the final check. Run r14: 9.97 mW: clock network 3.37, sequential 2.94, combinational 3.65 (sign-off ``power`` at TT; 65.40 mW with the macros), SLVT 1.1% of cells; the clock power breakdown was not run.
+     - sign-off ``power`` on the workload, the clock power breakdown, and the SLVT share of the final check. Runs r14 and r15: 9.97 mW: clock network 3.37, sequential 2.94, combinational 3.65 (sign-off ``power`` at TT; 65.40 mW with the macros), SLVT 1.1% of cells; the clock power breakdown was not run.
    * - F5
      - Each lane's q registers and each of its head rows are clocked through separate clock gates, four gated nets, so the loop sees launch-late skew (about 32 ps after reconvergence credit on lane 0's path).
      - low
      - Each lane's four clock gates hang on one leaf net with equal gated depth, and the derate that remains is budgeted.
-     - the loop row of the slack table and ``make loop-slack`` on the release 2.0 database. Run r14: loop +21.7 ps at SS, lanes' launch-late less capture-early clock 65.0 to 70.0 ps.
+     - the loop row of the slack table and ``make loop-slack`` on the release 2.0 database. Runs r14 and r15: loop +21.7 ps at SS, lanes' launch-late less capture-early clock 65.0 to 70.0 ps.
    * - P1
      - The pending row of release 1.2's ECO stage time had a key with a colon, which the sign-off command reads as one of its own checks.
      - low
      - A row of the project's own takes a key without a colon. Release 1.2's row leaves the list with the ECO.
-     - ``signoff/pending``, empty in run r14
+     - ``signoff/pending``, empty in runs r14 and r15
    * - P2
      - Release 1.2's six new flip-flops all joined chain 0, which held 1,340 flip-flops against 1,334 or 1,335 for the others.
      - low
      - The chains are stitched again from the full netlist, so their lengths differ by one at most.
-     - the floorplan and scan check and the scan shift simulation on the release 2.0 database. Run r14: eight chains of 1,336 flip-flops, shift simulation 10 of 10.
+     - the floorplan and scan check and the scan shift simulation on the release 2.0 database. Runs r14 and r15: eight chains of 1,336 flip-flops, shift simulation 10 of 10.

@@ -156,3 +156,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0 router markers, ``drc`` and ``lvs`` pass
      - 10,516.1 (4,176 hold buffers, 2.83%; SLVT 1.1%)
      - record r14
+   * - r15
+     - 02b4179 (started at a5f7b66)
+     - clean ``make signoff`` of release 2.0 in one launch of 4 h 3 min 55 s: every stage from synthesis to the final database (3 h 15 min 43 s, the same final DEF and netlist as r14), sign-off run SIGNOFF PASS with ``record`` 17 of 17, views and view checks, own checks; ``--release`` beside it, trial top and the views' bad inputs on its views
+     - +8.9 ps
+     - 0
+     - +0.9 ps
+     - 0
+     - 0 router markers, ``drc`` and ``lvs`` pass
+     - 10,516.1 (4,176 hold buffers, 2.83%; SLVT 1.1%)
+     - record r15

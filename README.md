@@ -2,21 +2,21 @@
 
 `dclf` is the JPEG XL DC reconstruction and low-frequency coefficient (LLF) stage of one decode pipe. It takes quantized DC residuals on a 128-bit AXI4-Stream, rebuilds the quantized DC of the X, Y and B channels, dequantizes it, applies chroma-from-luma and adaptive DC smoothing, transforms the DC samples of every large varblock into its low-frequency coefficients, and sends the results on a second 128-bit AXI4-Stream. It is a flat ASAP7 macro with nine SRAM macros, full scan and clock gating. Release 2.0, the grade that the main line builds, runs at 1 GHz at SS (0.63 V, 100 C). Releases up to 1.2 ran at 800 MHz.
 
-![routed layout](runs/images/r14_routed.png)
+![routed layout](runs/images/r15_routed.png)
 
-The picture is the routed final database of development run r14 of release 2.0 (ring banks along the north edge, row stores on the south edge, logic in the band between, M2 to M7 wiring over the grid), written by `scripts/layout_picture.py` in the finish stage.
+The picture is the routed final database of release 2.0, run r15 (ring banks along the north edge, row stores on the south edge, logic in the band between, M2 to M7 wiring over the grid), written by `scripts/layout_picture.py` in the finish stage.
 
-Release 2.0 is not signed off yet. Its first development run, r14 (`runs/r14_development.rst`), took the RTL and flow of commit 9a23fd3 from synthesis to a final database in the main checkout at 8 threads, and the whole sign-off run on that database gave SIGNOFF PASS (28 passed, `lock`, `slack` 36 of 36, `clocks` 10 of 10, `gatesim` 22 of 22, `drc`, `lvs`, `routing` and `ir` among them; `record` not applicable, since the run wrote the figure record). A development run in the main checkout is not the clean `make signoff` of a release commit that signs a release off, and the figure record (`runs/signoff.csv`) was renewed from this run, so the next step is one clean run of the release commit.
+Release 2.0 is signed off at 1 GHz by run r15 (`runs/r15_release.rst`), one clean `make signoff THREADS=8` of commit 02b4179 from a fresh clone with an empty build folder: SIGNOFF PASS for `dclf` (29 passed, `lock`, `slack` 36 of 36, `clocks` 10 of 10, `gatesim` 22 of 22, `drc`, `lvs`, `routing`, `ir` and `record` 17 of 17 among them), the views built and checked, and the own checks passing on the final database, in 4 h 3 min 55 s. `signoff run signoff/dclf.toml --release` on the same build gave SIGNOFF PASS (29 passed, `record` 17 of 17, in 49 min 7 s beside the sign-off run). Its final database is byte for byte that of development run r14 (`runs/r14_development.rst`), from which the figure record (`runs/signoff.csv`) was renewed.
 
-The last signed-off release is 1.2 (commit 3b9e958, run r13, 800 MHz). It stays buildable from its own commit, with the limits file that the commit holds. Beside the locked limits of the 1 GHz grade, its sign-off's `lock` check fails, because its limits file is that of the 800 MHz grade.
+Release 1.2 (commit 3b9e958, run r13, 800 MHz) stays buildable from its own commit, with the limits file that the commit holds. Beside the locked limits of the 1 GHz grade, its sign-off's `lock` check fails, because its limits file is that of the 800 MHz grade.
 
 ## Targets and results
 
 Release 2.0's targets are the specification's at 1 GHz. The 1 GHz budgets cover every timing target of the 800 MHz grade: the port budgets keep their share of the period (440 ps outside on the input stream, 480 ps on the output stream and on `m_axis_tready`), so pin to register has 525 ps against 665, register to pin 485 ps against 615, and register to register 965 ps against 1,215, while the hold checks do not depend on the period. A database that meets the 1 GHz constraints therefore meets those of 800 MHz.
 
-Figures from run r14's final database: the whole sign-off run on it, the flow's own reports and the project's own checks (floorplan and scan 11 of 11, final 7 of 7, shift simulation 10 of 10, four-state 2 of 2 on the RTL and 2 of 2 on the netlist). Release 1.2's figures are those of run r13.
+Figures from run r15's final database: the whole sign-off run on it, the flow's own reports and the project's own checks (floorplan and scan 11 of 11, final 7 of 7, shift simulation 10 of 10, four-state 2 of 2 on the RTL and 2 of 2 on the netlist). Release 1.2's figures are those of run r13.
 
-| Target | Specification or plan | Run r14 (1 GHz) | Release 1.2, run r13 (800 MHz) | Status |
+| Target | Specification or plan | Release 2.0, run r15 (1 GHz) | Release 1.2, run r13 (800 MHz) | Status |
 |---|---|---|---|---|
 | throughput, 8x8 varblocks | 1 cycle per position | 1 (bench run `thru8`) | 1 | met |
 | throughput, 64x64 varblocks | 12 cycles per position | 12 (bench run `thru64`) | 12 | met |
@@ -27,7 +27,7 @@ Figures from run r14's final database: the whole sign-off run on it, the flow's 
 | setup at SS, both modes, extracted | no negative slack at 1,000 ps | `slack` 36 of 36 items; worst +8.9 ps | +26.3 ps at 1,250 ps | met |
 | hold, every corner | no negative slack | +0.9 ps | +7.0 ps | met |
 | loop slack into the lanes' q and head registers at SS | reported | +21.7 ps, lane 2's head (`make loop-slack`) | +26.4 ps at 1,250 ps | reported |
-| slack table by path class at SS | every class met | worst +8.9 ps (transform), no failing endpoint in any class (`runs/reports/r14_slack_table.txt`) | -223.7 ps timed at 1,000 ps | met |
+| slack table by path class at SS | every class met | worst +8.9 ps (transform), no failing endpoint in any class (`runs/reports/r14_slack_table.txt`, run r14, whose final database r15 reproduced) | -223.7 ps timed at 1,000 ps | met |
 | port registers' clock offset from the mean | within 50 ps at every corner (5% of the period), aimed at 40 | 32.2 ps at SS, 21.9 at TT, 17.7 at FF (clock report); sign-off `clocks` 10 of 10 (32.2, 22.6 and 18.9 ps at SS, TT and FF) | 58.3 ps | met |
 | register clock arrival at SS | reported | 374.4 to 470.1 ps, mean 430.0, skew 95.7 ps | 377.2 to 493.8 ps, skew 116.6 ps | reported |
 | SRAM clock lead | at least 60 ps at FF, at most 350 ps at SS | 60.7 ps least at FF (Q0), 257.9 ps most at SS (C1) | 74.0 ps at FF, about 290 at SS | met |
@@ -43,7 +43,7 @@ Figures from run r14's final database: the whole sign-off run on it, the flow's 
 | scan | eight chains, full scan | 8 chains of 1,336 flops, all 10,688; shift simulation 10 of 10 on the final database | 8 chains, 1,334 to 1,340 | met |
 | reset | no unknown control output | four-state runs 2 of 2 on the RTL and on the synthesized netlist | 2 of 2 | met |
 | stall and reset copies | four of each after synthesis | 4 and 4 (synthesis check) | 1 and 1 | met |
-| clean run | one `make signoff` within about 5 hours at 8 threads | not run yet; in run r14 the stages from synthesis to the final clock report took 3 h 21 min at 8 threads and the sign-off run 27 min 24 s | 4 h 40 min 36 s | open |
+| clean run | one `make signoff` within about 5 hours at 8 threads | 4 h 3 min 55 s in one launch (stages to the final clock report 3 h 15 min 43 s, sign-off run 35 min 48 s with the views beside it, then the own checks) | 4 h 40 min 36 s | met |
 
 
 ## Releases
@@ -56,9 +56,9 @@ Each release is named by its commit.
 | 1.0.1 | 69a8536 | run r07, views of run r08 | timing models late and early with sign-off's derates, an abstract that a top router reaches, every view check seen to fail on its bad input |
 | 1.1 | bcd45ce | run r10 | hold buffers from 6.75% to 3.08% of cell area, cell area 10,243.7 um2 (-4.8%), cell and clock power 7.85 mW (-5.0%), on the same RTL and outline |
 | 1.2 | 3b9e958 | the ECO's final database of run r13 | predictor selections 6 and 7 as a functional ECO on release 1.1's database (693 cells added, none moved, 1,462 nets rerouted); setup +26.3 ps, hold +7.0 ps, 10,330.0 um2, 7.89 mW |
-| 2.0 | not released | development run r14 | the 1 GHz grade, implemented again from the RTL in the frozen outline, see below |
+| 2.0 | 02b4179 | run r15 (the same final database as development run r14) | the 1 GHz grade, implemented again from the RTL in the frozen outline: setup +8.9 ps at 1,000 ps (1.2: +26.3 ps at 1,250 ps), hold +0.9 ps (+7.0), 10,516.1 um2 (+1.8%), hold buffers 2.83% (3.06%), SLVT 1.1% (none), cell and clock power 9.97 mW (7.89 mW at 800 MHz), clock skew at SS 95.7 ps (116.6), port offset 32.2 ps (58.3), SRAM lead 60.7 ps at FF (74.0); see below |
 
-Release 2.0 folds release 1.2's patches into the RTL, the model, the case generator and the testbench (which equals the locked one), with the cases regenerated. The ECO's patches, netlist delta, held-wire route step and sign-off configuration stay at release 1.2's commit. The held-wire route step was not tried on a release 2.0 database, so it is not carried into the main line. Against release 1.2, the RTL changes for the new period are the stall and reset copies as instances of their own register wrapper (synthesis had merged each set into one flip-flop), the transform's result saturation decoded from the sum by two AND trees, and SRAM address selects and the quantized row store's enable taken off the stall and the grants. The flow adds SLVT to placement repair and the later stages, a setup repair at placement, the lanes' loop clock gates on one leaf, the port registers brought toward the mean clock arrival, a bound on the SRAM lead at SS, and threshold-voltage swaps for small setup misses after routing. The slack table by path class that chose these changes is `runs/reports/r13_slack_table_1ghz.txt` (release 1.2's database timed at 1 GHz), and the run record is `runs/r14_development.rst`.
+Release 2.0 folds release 1.2's patches into the RTL, the model, the case generator and the testbench (which equals the locked one), with the cases regenerated. The ECO's patches, netlist delta, held-wire route step and sign-off configuration stay at release 1.2's commit. The held-wire route step was not tried on a release 2.0 database, so it is not carried into the main line; it stays at release 1.2's commit. Against release 1.2, the RTL changes for the new period are the stall and reset copies as instances of their own register wrapper (synthesis had merged each set into one flip-flop), the transform's result saturation decoded from the sum by two AND trees, and SRAM address selects and the quantized row store's enable taken off the stall and the grants. The flow adds SLVT to placement repair and the later stages, a setup repair at placement, the lanes' loop clock gates on one leaf, the port registers brought toward the mean clock arrival, a bound on the SRAM lead at SS, and threshold-voltage swaps for small setup misses after routing. The slack table by path class that chose these changes is `runs/reports/r13_slack_table_1ghz.txt` (release 1.2's database timed at 1 GHz), and the run records are `runs/r14_development.rst` and `runs/r15_release.rst`.
 
 ## Layout of the repository
 
@@ -91,9 +91,7 @@ Other targets: `make flow` (through placement and the picture), `make backend` (
 
 These stay open for release 2.0:
 
-- One clean `make signoff` of the release commit, `signoff run signoff/dclf.toml --release`, and the releases row of 2.0 with its figures against 1.2. Run r14 was a development run in the main checkout.
-- The hand-off views of the 1 GHz database with every view check, bad input and the trial top, and the integration notes' figures for release 2.0. The integration notes still describe release 1.2. In run r14 the views stopped at the shift-mode SDC, whose session needs run-time copies of the SLVT sequential Liberty too; `flow/views.mk` now makes them, and the views were not built again.
-- The ring banks' enables and the dequantized rows' enables are not registered a cycle early beside the macro pins, as the plan first intended. They met timing after the repairs in run r14 (SRAM enables and addresses +29.2 ps at SS), but that needs the transform's fetch control and the smoothing flush in next-state form.
+- The ring banks' enables and the dequantized rows' enables are not registered a cycle early beside the macro pins, as the plan first intended. They met timing after the repairs in runs r14 and r15 (SRAM enables and addresses +29.2 ps at SS), but that needs the transform's fetch control and the smoothing flush in next-state form.
 - One mutant survives in the function checks: the reset of the stall copies (`rtl/stall_control.sv`, the `~rst` term stuck at 0). With it, a stall copy can stay high for one cycle while every region is still in reset, which no output shows, but the mutant analysis did not decide it, and the locked testbench cannot be given a better test for it. The bars (26 of 30, 14 of 20) are met with 29 of 30 and 20 of 20.
 - A change of `scan_en` is timed in neither mode (`make scan-enable-timing` gives the window), and the timing models are compared with flat timing only at the hand-off SDC's port conditions, as in release 1.2.
 - The SRAM macros have typical-only views, so every figure on a macro path, the SRAM clock lead, the macros' power and the IR drop are estimates. The macros have no memory test and are not on the chains.
