@@ -86,7 +86,7 @@ The clock figures are the project's clock report (``runs/reports/r15_final_clock
 Views and trial
 ---------------
 
-``make views`` and ``make check-views`` beside the sign-off run: every view built and every check passed (SDC 6 of 6, Liberty 8 of 8, abstract 10 of 10).
+``make views`` and ``make check-views`` beside the sign-off run: every view built and every check passed (SDC 6 of 6, Liberty 8 of 8, abstract 10 of 10). ``make fault-views fault-trial-drc fault-trial-outline THREADS=2`` on this run's views and trial, from 20:50 to 21:29: each bad input failed its check as written (hand-off SDC: ``s_axis_tvalid``'s input delay moved by 100 ps; timing models: an optimistic hold arc of ``m_axis_tvalid``; abstract: a pin on the wrong edge, ``clk`` without USE CLOCK, an open north strip, an obstruction over a pin, a hole in the cover; trial: a top wire inside the outline beside block metal, a supply shape inside the outline), and each check passed on the clean copy.
 
 ``make trial-top THREADS=4`` on the views of this run, in the clean clone at commit 02b4179, from 20:16 beside the end of the release run and ``make scan-enable-timing``: the top built and routed with 0 router markers (2,272 um of wire, 1,768 vias, 562 nets), no top wire, via or cell inside the outline at a keep-out of 0, and 0 new DRC markers in the merged frame (21,016 merged, 15,482 block only, 5,640 top only, in 40 tiles of 25 um), in 2,076 s, of which 1,987 s was the DRC.
 

@@ -83,7 +83,7 @@ The test command is:
 
     make ci
 
-It took 16 min 1 s on 12 threads (`.ci/run`) on a clean clone of commit a78ce5f with an empty HOME, beside run r14's clock tree stage and route (`ci: 9 passed, 0 failed`). `scripts/ci.sh` runs its steps side by side in two groups and prints each step's result and time, then the count of steps that passed and failed. The first group runs the model's self-check with the comparison of the regenerated test cases and cosine ROM, `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, its bad input, and the flow through scan stitching, setup repair and detailed placement at 1 GHz. The second group runs `signoff run --early` on the placed database, the floorplan and scan check, and two bad inputs of that check. The flow through placement takes about 14 minutes of the total, so it sets the time.
+It took 17 min 5 s on 12 threads (`.ci/run`) on a clean clone of commit 980a08c with an empty HOME, beside the views' bad inputs of run r15 (`ci: 9 passed, 0 failed`). `scripts/ci.sh` runs its steps side by side in two groups and prints each step's result and time, then the count of steps that passed and failed. The first group runs the model's self-check with the comparison of the regenerated test cases and cosine ROM, `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, its bad input, and the flow through scan stitching, setup repair and detailed placement at 1 GHz. The second group runs `signoff run --early` on the placed database, the floorplan and scan check, and two bad inputs of that check. The flow through placement takes about 14 minutes of the total, so it sets the time.
 
 Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, the two ECO rounds and finishing to the final database, DEF, netlist, SPEF and GDS), `make signoff` (every stage from a clean checkout, the whole sign-off run with `make views` and `make check-views` beside it, and the project's own checks on the final database, which run even when the sign-off run fails), `make slack-table` (setup slack at SS by path class, on the final database or, with `SLACK_ODB` and an empty `SLACK_SPEF`, on a placed one), `make loop-slack` (the worst setup paths into each lane's result and row head registers), `make flow-eco` and `make flow-eco-hold` (the ECO rounds), `make hold-estimate`, `make hold-table`, `make clock-power`, `make views`, `make check-views`, `make fault-views`, `make trial-top`, `make worst-paths`, `make scan-enable-timing`, `make scan-shift-sim`, `make faults` (every bad input) and `make check-final` (the project's own checks of the final database).
 
