@@ -477,7 +477,7 @@ Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family
 
 To shift, ``scan_en`` is held at 1 and ``clk`` runs at 100 MHz. Every flip-flop's ``SE`` and the test enable of every one of the 137 clock gates (``ICGx1_ASAP7_75t_R``) come from ``scan_en`` through buffers only, so in shift every gate passes the clock and no other input takes part. Each SRAM enable is held low while ``scan_en`` is 1, so the macros keep their contents. A load or unload of every chain takes 1,336 shifts. For capture ``scan_en`` is 0, the clock gates follow their functional enables, and the capture edges are timed by the ``func`` mode at 1 ns. The macros are not on the chains and have no test mode of their own, so their read data are unknown to an ATPG tool that does not model them.
 
-Note that both modes hold ``scan_en`` constant, so the sign-off run does not time a change of ``scan_en``. Its buffer tree reaches 10,688 ``SE`` pins, 137 clock gates and the nine SRAM enables across the block. ``make scan-enable-timing`` times a change of ``scan_en`` on the final database with its parasitics and the ``func`` constraints, without the case analysis on ``scan_en``, one corner in each session, with the change launched at the mean clock arrival like a port delay of 0. In run r13 the path from the pin to the farthest clock-gate test enable took 2,140.7 ps at SS and missed setup by 1,420.4 ps, and the nearest ``SE`` pin missed hold by 13.8 ps at FF. A change of ``scan_en`` must therefore reach the pin at least 14 ps after one edge and at least 2.5 ns before the next, so the cycle in which it changes must be at least 2.5 ns long, and a change between two cycles of 1 ns fails. In a 10 ns shift cycle the ``shift`` budget of 4 ns leaves 3.5 ns. The shift paths themselves are timed in the ``shift`` mode, and the least hold slack at FF (+0.9 ps, run r15) is on a chain link.
+Note that both modes hold ``scan_en`` constant, so the sign-off run does not time a change of ``scan_en``. Its buffer tree reaches 10,688 ``SE`` pins, 137 clock gates and the nine SRAM enables across the block. ``make scan-enable-timing`` times a change of ``scan_en`` on the final database with its parasitics and the ``func`` constraints, without the case analysis on ``scan_en``, one corner in each session, with the change launched at the mean clock arrival like a port delay of 0. In run r15 the path from the pin to the farthest clock-gate test enable took 2,140.7 ps at SS and missed setup by 1,420.4 ps, and the nearest ``SE`` pin missed hold by 13.8 ps at FF. A change of ``scan_en`` must therefore reach the pin at least 14 ps after one edge and at least 2.5 ns before the next, so the cycle in which it changes must be at least 2.5 ns long, and a change between two cycles of 1 ns fails. In a 10 ns shift cycle the ``shift`` budget of 4 ns leaves 3.5 ns. The shift paths themselves are timed in the ``shift`` mode, and the least hold slack at FF (+0.9 ps, run r15) is on a chain link.
 
 Scan description
 ~~~~~~~~~~~~~~~~
@@ -657,7 +657,7 @@ The DRC runs on a frame of the merged layout, which is the whole top and a band 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r13, trial at a keep-out of 0)
+   * - Figure (run r15, trial at a keep-out of 0)
      - Value
    * - top die
      - 198.288 x 254.880 um
