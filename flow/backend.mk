@@ -51,7 +51,8 @@ $(FLOW_STAMPS)/eco_hold: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_after.spef flow
 $(FLOW_BUILD)/eco_hold.odb: $(FLOW_STAMPS)/eco_hold
 	$(call flow_run,eco_hold,$(OPENROAD) flow/eco_hold.tcl)
 
-$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/eco_hold.odb flow/finish.tcl scripts/layout_picture.py $(BACKEND_COMMON) FORCE
+$(FLOW_STAMPS)/finish: $(FLOW_BUILD)/eco_hold.odb flow/finish.tcl scripts/layout_picture.py scripts/pin_metal.py \
+  scripts/check_pin_metal.py $(BACKEND_COMMON) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef \

@@ -57,10 +57,22 @@ foreach vt $cell_vts {
 }
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=dclf -rd in_def=$build/final.def -rd in_files=[join $cell_gds " "] \
-  -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$build/klayout.lyt -rd layer_map= \
+  -rd seal_file= -rd out_file=$build/final_stream.gds -rd tech_file=$build/klayout.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# pins as drawn metal
+# The stream puts each DEF pin on its layer's pin datatype alone, and the
+# kit's deck and mask data read only the drawn one, so the pin's part beyond
+# the block's wire would be open to a top wire that ends on it. The check
+# stops the stage unless every pin is drawn and joined to its net's wire.
+set scripts [file dirname [info script]]/../scripts
+exec $::env(PYTHON_EXE) $scripts/pin_metal.py $build/final_stream.gds $build/final.gds \
+  --tech $platform/KLayout/asap7.lyt >@ stdout 2>@ stderr
+exec $::env(PYTHON_EXE) $scripts/check_pin_metal.py $build/final.gds --tech $build/klayout.lyt \
+  --def $build/final.def >@ stdout 2>@ stderr
+file delete $build/final_stream.gds
 exec klayout -zz -rd gds=$build/final.gds -rd layers=$platform/KLayout/asap7.lyp -rd png=$build/final.png \
-  -r [file dirname [info script]]/../scripts/layout_picture.py >@ stdout 2>@ stderr
+  -r $scripts/layout_picture.py >@ stdout 2>@ stderr
 
 # extracted timing
 define_process_corner -ext_model_index 0 X

@@ -34,6 +34,9 @@ trial-top:
 	$$PYTHON_EXE scripts/trial_drc.py $(TRIAL)/trial.gds $(TRIAL)/drc --deck $(TRIAL_KIT)/drc/asap7.lydrc \
 	  --lef $(TRIAL_VIEWS)/dclf.lef --threads $(TRIAL_THREADS) > $(TRIAL)/drc.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL) ' $(TRIAL)/drc.log || { tail -5 $(TRIAL)/drc.log; echo "FAIL trial_drc: no result, see $(TRIAL)/drc.log"; status=1; }; \
+	$$PYTHON_EXE scripts/trial_connect.py $(TRIAL)/trial.gds $(TRIAL)/trial.def --lef $(TRIAL_VIEWS)/dclf.lef \
+	  --tech $(TRIAL)/klayout.lyt > $(TRIAL)/connect.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL) ' $(TRIAL)/connect.log || { tail -5 $(TRIAL)/connect.log; echo "FAIL trial_connect: no result, see $(TRIAL)/connect.log"; status=1; }; \
 	echo "trial: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
@@ -43,7 +46,7 @@ trial-top:
 TRIAL_FAULTS := $(TRIAL)/faults
 TRIAL_FAULT_WINDOW := 189.9,144.3,190.1,144.4
 
-.PHONY: fault-trial-outline fault-trial-drc
+.PHONY: fault-trial-outline fault-trial-drc fault-trial-connect
 fault-trial-outline:
 	rm -rf $(TRIAL_FAULTS)/inside && mkdir -p $(TRIAL_FAULTS)
 	TRIAL_DIR=$(TRIAL) TRIAL_FAULT=$(TRIAL_FAULTS)/inside $(OPENROAD) tests/faults/trial_inside.tcl > $(TRIAL_FAULTS)/inside.log 2>&1
@@ -63,3 +66,14 @@ fault-trial-drc:
 	! $$PYTHON_EXE scripts/trial_drc.py $(TRIAL_FAULTS)/trial.gds $(TRIAL_FAULTS)/drc_bad --deck $(TRIAL_KIT)/drc/asap7.lydrc \
 	  --lef $(TRIAL_VIEWS)/dclf.lef --threads $(TRIAL_THREADS) --window $(TRIAL_FAULT_WINDOW) > $(TRIAL_FAULTS)/drc_bad.log
 	grep '^FAIL trial_drc: .*M4.S.1' $(TRIAL_FAULTS)/drc_bad.log
+
+# the block's drawn pin copies taken off in the merged layout, as in release
+# 2.0's stream
+fault-trial-connect:
+	rm -rf $(TRIAL_FAULTS)/connect_bad.log && mkdir -p $(TRIAL_FAULTS)
+	$$PYTHON_EXE tests/faults/pin_metal_strip.py $(TRIAL)/trial.gds $(TRIAL_FAULTS)/pins_undrawn.gds \
+	  --tech $(TRIAL_KIT)/KLayout/asap7.lyt
+	grep -q '^PASS trial_connect' $(TRIAL)/connect.log
+	! $$PYTHON_EXE scripts/trial_connect.py $(TRIAL_FAULTS)/pins_undrawn.gds $(TRIAL)/trial.def --lef $(TRIAL_VIEWS)/dclf.lef \
+	  --tech $(TRIAL)/klayout.lyt > $(TRIAL_FAULTS)/connect_bad.log 2>&1
+	grep '^FAIL trial_connect: 281 of 281 pins: .*272 top nets that do not reach the block' $(TRIAL_FAULTS)/connect_bad.log

@@ -17,7 +17,7 @@ $(FLOW_BUILD)/views_lib/%.lib: $(FLOW_BUILD)/lib/%.lib
 .PHONY: fault-views-sdc fault-views-liberty fault-views-abstract fault-views
 
 fault-views: fault-views-sdc fault-views-liberty fault-views-abstract fault-views-abstract-clock fault-views-abstract-north \
-  fault-views-abstract-cover fault-views-abstract-hole
+  fault-views-abstract-cover fault-views-abstract-hole fault-views-abstract-metal
 
 VIEWS_FILES := $(VIEWS)/dclf_func.sdc $(VIEWS)/dclf_shift.sdc $(VIEWS)/dclf.lef \
   $(foreach corner,slow fast,$(foreach side,max min,$(VIEWS)/dclf_$(corner)_$(side).lib))
@@ -57,6 +57,7 @@ check-views-liberty: $(FLOW_LIBS)
 
 check-views-abstract:
 	$(FLOW_ENV) LEF=$(VIEWS)/dclf.lef $(OPENROAD) scripts/check_views_abstract.tcl
+	$$PYTHON_EXE scripts/check_pin_metal.py $(VIEWS)/final.gds --tech $(FLOW_BUILD)/klayout.lyt --lef $(VIEWS)/dclf.lef
 
 # Each fault target passes when the check passes the item on the clean view
 # and fails it on the damaged copy. The SDC fault reuses the clean run's
@@ -84,6 +85,19 @@ fault-views-abstract:
 	grep -q '^PASS abstract_pins' $(VIEWS_FAULTS)/abstract_clean.log
 	! $(FLOW_ENV) LEF=$(VIEWS_FAULTS)/dclf.lef $(OPENROAD) scripts/check_views_abstract.tcl > $(VIEWS_FAULTS)/abstract_bad.log
 	grep '^FAIL abstract_pins: .*s_axis_tvalid on the east edge, plan west' $(VIEWS_FAULTS)/abstract_bad.log
+
+# The GDS's drawn pin copies are taken off, as in release 2.0's stream.
+.PHONY: fault-views-abstract-metal
+fault-views-abstract-metal:
+	mkdir -p $(VIEWS_FAULTS)
+	$$PYTHON_EXE tests/faults/pin_metal_strip.py $(VIEWS)/final.gds $(VIEWS_FAULTS)/pins_undrawn.gds \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$$PYTHON_EXE scripts/check_pin_metal.py $(VIEWS)/final.gds --tech $(FLOW_BUILD)/klayout.lyt --lef $(VIEWS)/dclf.lef \
+	  > $(VIEWS_FAULTS)/abstract_metal_clean.log 2>&1 || true
+	grep -q '^PASS abstract_metal' $(VIEWS_FAULTS)/abstract_metal_clean.log
+	! $$PYTHON_EXE scripts/check_pin_metal.py $(VIEWS_FAULTS)/pins_undrawn.gds --tech $(FLOW_BUILD)/klayout.lyt --lef $(VIEWS)/dclf.lef \
+	  > $(VIEWS_FAULTS)/abstract_metal_bad.log 2>&1
+	grep '^FAIL abstract_metal: .*is not drawn metal in the GDS' $(VIEWS_FAULTS)/abstract_metal_bad.log
 
 # Each abstract fault damages one item of a copy of the clean abstract.
 .PHONY: fault-views-abstract-clock fault-views-abstract-north fault-views-abstract-cover fault-views-abstract-hole

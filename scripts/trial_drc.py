@@ -47,29 +47,6 @@ if len(placements) != 1:
     fail(f"{args.top} places {args.block} {len(placements)} times")
 placement = placements[0]
 
-# pin shapes as metal
-# The kit's deck reads only the drawn datatype of each metal layer, but a
-# pin shape (datatype 251) is metal of its layer: it is the metal that the
-# LEF pin stands for, which a top wire may end on. The block's GDS holds each
-# signal pin as a pin shape that reaches the outline beyond the end of the
-# block's own wire, so without this step a top wire that ends on the pin's
-# outer part reads as a line end apart from the block's metal. Each cell's
-# pin shapes are copied to the drawn datatype of their layer, in the block,
-# the top and the kit's cells alike.
-PIN_DATATYPE = 251
-METAL_LAYERS = {19, 20, 30, 40, 50, 60, 70, 80, 90}
-pin_layers = [(index, layout.get_info(index)) for index in layout.layer_indexes()]
-copied = 0
-for index, info in pin_layers:
-    if info.layer in METAL_LAYERS and info.datatype == PIN_DATATYPE:
-        drawn = layout.layer(info.layer, 0)
-        for cell in layout.each_cell():
-            shapes = cell.shapes(index)
-            if not shapes.is_empty():
-                copied += shapes.size()
-                cell.shapes(drawn).insert(shapes)
-if copied == 0:
-    fail(f"{args.gds} has no pin shapes on the metal layers' datatype {PIN_DATATYPE}")
 with open(args.lef) as lef:
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", lef.read(), re.M)
 if size is None:

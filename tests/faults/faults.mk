@@ -37,8 +37,28 @@ four-state-netlist:
 	@mkdir -p $(OWN_REPORTS)
 	tclsh scripts/four_state_sim.tcl -netlist $(BUILD)/synth.v $(BUILD)/four_state_netlist 2>&1 | tee $(OWN_REPORTS)/four_state_netlist.txt
 
+# the final GDS's pin metal, on copies with every drawn pin copy taken off
+# (release 2.0's stream) and with one pin's own wire taken off
+FINAL_TECH := $(BUILD)/klayout.lyt
+.PHONY: fault-pin-metal
+fault-pin-metal:
+	mkdir -p $(FAULTS)
+	$$PYTHON_EXE scripts/check_pin_metal.py $(BUILD)/final.gds --tech $(FINAL_TECH) --def $(BUILD)/final.def \
+	  > $(FAULTS)/pin_metal_clean.log 2>&1 || true
+	grep -q '^PASS pin_metal' $(FAULTS)/pin_metal_clean.log
+	$$PYTHON_EXE tests/faults/pin_metal_strip.py $(BUILD)/final.gds $(FAULTS)/pins_undrawn.gds \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	! $$PYTHON_EXE scripts/check_pin_metal.py $(FAULTS)/pins_undrawn.gds --tech $(FINAL_TECH) --def $(BUILD)/final.def \
+	  > $(FAULTS)/pin_metal_undrawn.log 2>&1
+	grep '^FAIL pin_metal: .*is not drawn over its whole shape' $(FAULTS)/pin_metal_undrawn.log
+	$$PYTHON_EXE tests/faults/pin_metal_strip.py $(BUILD)/final.gds $(FAULTS)/pin_unjoined.gds \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --cut 'm_axis_tdata[9]'
+	! $$PYTHON_EXE scripts/check_pin_metal.py $(FAULTS)/pin_unjoined.gds --tech $(FINAL_TECH) --def $(BUILD)/final.def \
+	  > $(FAULTS)/pin_metal_unjoined.log 2>&1
+	grep '^FAIL pin_metal: m_axis_tdata\[9\] on M4 .* is drawn but not joined' $(FAULTS)/pin_metal_unjoined.log
+
 # Each fault target passes when the check passes the item on the clean input and fails it on the damaged copy.
-faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead fault-sram-lead-slow fault-hold-load fault-views
+faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead fault-sram-lead-slow fault-hold-load fault-views fault-pin-metal
 
 fault-macro-off-edge:
 	mkdir -p $(FAULTS)
