@@ -154,6 +154,9 @@ FIGURES = [
     ("Abstract", "straps of the M8 and M9 mesh", "mesh_straps", r"all (\d+) straps of the M8 and M9 mesh"),
     ("Abstract", "check-views-abstract items, open parts and shapes", "abstract_check",
      r"All (\w+) items passed on the abstract written from the final database of run r\d+, with (\d+) open parts checked against ([\d,]+) wire and strap shapes"),
+    ("Pin metal in the layout", "pin shapes drawn on M4, M5 and M9", "pin_metal_drawn", r"drew (\d+) pin shapes on M4, (\d+) on M5 and (\d+) on M9"),
+    ("Pin metal in the layout", "signal pins, joined to their wires, without a wire", "pin_metal_joined",
+     r"Of the (\d+) signal pins, (\d+) are joined to their nets' wires\. The other (\w+) are"),
     ("Keep-out and trial integration", "block place in the top", "trial_place", r"places ``dclf`` at \(([\d.]+), ([\d.]+)\) um"),
     ("Keep-out and trial integration", "DRC frame", "trial_frame", r"a band of the block (\d+) um deep inside each edge, in (\d+) tiles of (\d+) um"),
     ("Keep-out and trial integration", "keep-out of the trial", "trial_keepout", r"trial at a keep-out of (\d+)"),
@@ -163,6 +166,11 @@ FIGURES = [
     ("Keep-out and trial integration", "top wire, vias, nets", "trial_wire", row("top wire, vias, nets", 1)),
     ("Keep-out and trial integration", "DRC markers of the parts", "trial_drc_parts", row("DRC markers, merged frame, block band alone, top alone", 1)),
     ("Keep-out and trial integration", "DRC markers of the integration", "trial_drc_new", row("DRC markers in the merged frame and in neither part", 1)),
+    ("Keep-out and trial integration", "top nets joined to the block", "trial_connect", row("top nets joined to the block on the drawn metal and vias", 1)),
+    ("Keep-out and trial integration", "block band with and without the pin metal", "trial_pin_band",
+     r"[Tt]he block's band alone gave ([\d,]+) markers without the drawn pin metal and ([\d,]+) with it, (\d+) new"),
+    ("Keep-out and trial integration", "release 2.0's GDS in the trial", "trial_undrawn",
+     r"On release 2\.0's GDS the DRC finds (\d+) new markers in the merged frame \((.*?)\) and the connection check finds (\d+) of (\d+) pins open"),
     ("Keep-out and trial integration", "trial threads and time, DRC time", "trial_time", r"The trial was run with (\w+) threads and took ([\d,]+) s, of which ([\d,]+) s was the DRC"),
     ("Known limitations", "drc windows drawn", "drc_windows", r"drew (\d+) of the block's (\d+) windows"),
     ("Known limitations", "scan_en change window, again", "scan_enable_window_again", r"about ([\d.]+) ns before the next edge and (\d+) ps after the last"),
@@ -938,6 +946,45 @@ def abstract_check(out, logs, lef, repository):
             out.miss(key, f"abstract_cuts line in {source} and the pin shapes of the abstract")
 
 
+def pin_metal_figures(out, build):
+    log = os.path.join(build, "logs", "finish.log")
+    text = read(log) if os.path.isfile(log) else ""
+    drawn = re.search(r"^pin_metal_draw: pin shapes drawn on M4 (\d+), M5 (\d+), M9 (\d+)$", text, re.M)
+    joined = re.search(r"^PASS pin_metal: (\d+) signal pins of the DEF .*?, (\d+) pins of nets without a load drawn", text, re.M)
+    if drawn:
+        out.put("pin_metal_drawn", " / ".join(drawn.groups()), log)
+    else:
+        out.miss("pin_metal_drawn", f"the pin_metal_draw line of {log}")
+    if joined:
+        wired, loose = int(joined.group(1)), int(joined.group(2))
+        out.put("pin_metal_joined", f"{wired + loose} / {wired} / {word(loose)}", log)
+    else:
+        out.miss("pin_metal_joined", f"PASS pin_metal in {log}")
+
+
+def trial_pin_metal(out, folder):
+    connect_log = os.path.join(folder, "connect.log")
+    connect = re.search(r"^PASS trial_connect: (\d+) of (\d+) top nets joined .*?: (\d+) to the block's wire behind their pin, (\d+) to the drawn metal", read(connect_log), re.M) if os.path.isfile(connect_log) else None
+    if connect:
+        out.put("trial_connect", f"{connect.group(1)} of {connect.group(2)}: {connect.group(3)} to the block's wire behind their pin, {connect.group(4)} to the drawn metal of their pin", connect_log)
+    else:
+        out.miss("trial_connect", f"PASS trial_connect in {connect_log}")
+    band_file = os.path.join(folder, "pin_metal_markers.txt")
+    band = re.search(r"^block band: (\d+) markers before, (\d+) after, (\d+) new", read(band_file), re.M) if os.path.isfile(band_file) else None
+    if band:
+        out.put("trial_pin_band", f"{int(band.group(1)):,} / {int(band.group(2)):,} / {band.group(3)}", band_file)
+    else:
+        out.miss("trial_pin_band", f"the block band line of {band_file} (scripts/trial_pin_metal.sh)")
+    drc_log = os.path.join(folder, "drc_undrawn.log")
+    bad_log = os.path.join(folder, "faults", "connect_bad.log")
+    drc = re.search(r"^FAIL trial_drc: (\d+) new markers in the merged frame .*?: (.*)$", read(drc_log), re.M) if os.path.isfile(drc_log) else None
+    bad = re.search(r"^FAIL trial_connect: (\d+) of (\d+) pins: ", read(bad_log), re.M) if os.path.isfile(bad_log) else None
+    if drc and bad:
+        out.put("trial_undrawn", f"{drc.group(1)} / {drc.group(2)} / {bad.group(1)} / {bad.group(2)}", drc_log, bad_log)
+    else:
+        out.miss("trial_undrawn", f"FAIL trial_drc in {drc_log} and FAIL trial_connect in {bad_log}")
+
+
 def trial_figures(out, build, logs):
     folder = os.path.join(build, "trial")
     trial_log = os.path.join(folder, "trial.log")
@@ -1397,7 +1444,9 @@ def main():
     macro_hold(out, arguments.signoff, macro_pins)
     macro_input_hold(out, flow_home)
     abstract_check(out, arguments.check_log or [os.path.join(views_root, "logs", "views_all.log")], lef, repository)
+    pin_metal_figures(out, build)
     trial_figures(out, build, arguments.check_log)
+    trial_pin_metal(out, os.path.join(build, "trial"))
     return report(out, notes)
 
 

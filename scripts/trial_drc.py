@@ -22,6 +22,7 @@ parser.add_argument("--depth", type=float, default=5.0)
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--tile", type=float, default=25.0)
 parser.add_argument("--window", help="x0,y0,x1,y1 in um: only the tiles that touch it")
+parser.add_argument("--block-only", action="store_true", help="check the block band alone and list its markers")
 args = parser.parse_args()
 args.folder = os.path.abspath(args.folder)
 start = time.time()
@@ -90,7 +91,8 @@ for column in range(columns):
             continue
         if args.window and not tile.overlaps(db.DBox(*[float(value) for value in args.window.split(",")])):
             continue
-        for name, cell in (("merged", top), ("block", block_only), ("top", top_only)):
+        parts = (("block", block_only),) if args.block_only else (("merged", top), ("block", block_only), ("top", top_only))
+        for name, cell in parts:
             clipped = layout.clip(cell.cell_index(), tile.to_itype(layout.dbu))
             gds = os.path.join(args.folder, f"{name}_{column}_{row}.gds")
             options = db.SaveLayoutOptions()
@@ -141,6 +143,13 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=len(cores)) as pool:
                 category = database.category_by_id(item.category_id()).name()
                 values = ";".join(sorted(value.to_s() for value in item.each_value()))
                 markers[name][(tile, category, values)] += 1
+
+with open(os.path.join(args.folder, "block_markers.txt"), "w") as listing:
+    for (tile, category, value), count in sorted(markers["block"].items()):
+        listing.write(f"{tile} {category} {count} {value}\n")
+if args.block_only:
+    print(f"block band: {sum(markers['block'].values())} markers in {len(jobs)} tiles, {time.time() - start:.0f} s")
+    sys.exit(0)
 
 # markers of the merged layout that neither part has on its own
 new = markers["merged"] - markers["block"] - markers["top"]
