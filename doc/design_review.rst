@@ -227,3 +227,23 @@ Release 2.0 implements the block again at 1 GHz. Its plan was reviewed in the sa
      - low
      - The chains are stitched again from the full netlist, so their lengths differ by one at most.
      - the floorplan and scan check and the scan shift simulation on the release 2.0 database. Runs r14 and r15: eight chains of 1,336 flip-flops, shift simulation 10 of 10.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 corrects the hand-off GDS of release 2.0. The fault was found in the trial integration, not in a review, and it is listed here with its case, fix and check in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - H1
+     - The stream writes each DEF pin only on its layer's pin datatype (251), and the block's wire ends inside the pin, so the pin's outer part, out to the outline, is absent from the drawn datatype that mask data and the kit's deck read. A top wire that ends on that part (as the trial's wire on ``m_axis_tdata[9]`` did) is open in the merged mask layers. All 281 signal pins were exposed.
+     - high
+     - The finish stage copies every pin shape to its layer's drawn datatype and stops unless every DEF pin is drawn over its whole shape and joined to its net's wire. The abstract's pin shapes equal the drawn pin metal. The trial's DRC reads the drawn datatypes alone, and a connection check follows each top net to the block's wire.
+     - the finish stage's ``pin_metal`` check, the abstract's ``abstract_metal`` item and the trial's ``trial_connect``, each with its bad input. Run r16: release 2.0's GDS fails all three (314 of 314 pin shapes not drawn, 281 of 281 top nets open, and on the drawn layers alone the trial's 2 ``M4.S.5`` markers at ``m_axis_tdata[9]``), and with the pin metal all three pass, the block band gaining no marker of the kit's deck (88 fewer). Run r17, the clean run: ``pin_metal`` and ``abstract_metal`` pass, and the trial has 0 new markers on the drawn layers and 281 of 281 connections.

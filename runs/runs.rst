@@ -166,3 +166,23 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0 router markers, ``drc`` and ``lvs`` pass
      - 10,516.1 (4,176 hold buffers, 2.83%; SLVT 1.1%)
      - record r15
+   * - r16
+     - 3d2a29a (finish stage of fa7c6ec)
+     - development of release 2.0.1 on a copy of r15's build: finish stage again with the drawn pin metal and its check (final database, DEF and netlist equal to r15's), views and view checks, trial top with the connection check, the block band with and without the pin metal, bad inputs of the new checks
+     - +8.9 ps
+     - 0
+     - +0.9 ps
+     - 0
+     - trial: 0 new DRC markers on the drawn layers, 281 of 281 connections; block band 0 new markers
+     - 10,516.1 (as r15)
+     - record r17
+   * - r17
+     - e3f9eb5
+     - clean ``make signoff`` of release 2.0.1 in one launch of 4 h 59 min 40 s: every stage from synthesis to the final database (3 h 53 min 49 s, the same final database, DEF and netlist as r15, the GDS with the drawn pin metal), sign-off run SIGNOFF PASS with ``record`` 17 of 17, views and view checks, own checks; ``--release`` beside it, trial top with the connection check and the new bad inputs on its build
+     - +8.9 ps
+     - 0
+     - +0.9 ps
+     - 0
+     - 0 router markers, ``drc`` and ``lvs`` pass; trial 0 new DRC markers on the drawn layers, 281 of 281 connections
+     - 10,516.1 (4,176 hold buffers, 2.83%; SLVT 1.1%)
+     - record r17
