@@ -60,7 +60,8 @@
       "+test=malformed +seed=6",
       "+test=extremes +seed=7",
       "+test=bands +seed=8",
-      "+test=predictors +seed=9"
+      "+test=predictors +seed=9",
+      "+test=rounding +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -86,7 +86,7 @@ Second review
    * - S4
      - Configurations of abandoned frames were never released, because a bank was freed only after a last varblock, so a third configuration blocked the input until reset.
      - high
-     - A first configuration beat ends the previous frame. An open group is padded, and a bank is released once its frame is closed and none of its groups remains in the block, at once if it had none.
+     - A first configuration beat ends the previous frame. An open group is padded, and a bank is released once its frame is closed and the last beat of its last group has been passed to the output buffer, at once if it had no group.
      - ``malformed`` (abandoned frames with and without positions, three configurations in a row)
    * - S5
      - The chroma-from-luma sum and the transform's partial sums had no overflow rule, so two correct readings gave different results.

@@ -99,7 +99,7 @@ Reset
    * - 3
      - every control register of the block is in its reset state
 
-After the reset, counting the first edge that samples ``rst_n`` high as edge 1, ``s_axis_tready`` rises at edge 3, and a beat offered then is accepted at edge 4. No beat is accepted or sent while any part of the block is in reset. While the reset is active every clock gate is enabled, the stall is off and every SRAM enable is low, so ``m_axis_tready`` has no effect on the reset.
+After the reset, counting the first edge that samples ``rst_n`` high as edge 1, ``s_axis_tready`` rises at edge 3, and a beat offered then is accepted at edge 4. No beat is accepted or sent while any part of the block is in reset. While the reset is active every control register's clock gate is enabled, the stall is off and every SRAM enable is low, so ``m_axis_tready`` has no effect on the reset.
 
 Input beats
 -----------
@@ -200,7 +200,7 @@ Frames and groups
 
 A configuration packet starts a frame. The frame is cut into groups of the configured size, in raster order, and the groups at the right and bottom edges are narrower or shorter. A group is 1 to 256 positions wide and high. Its positions arrive in raster order, and the last one carries ``s_axis_tlast``. Prediction, smoothing and the transform treat the edges of a group as image edges. Positions are numbered (x, y) from the group's top-left corner, and W and H are the group's width and height.
 
-The frame ends after its last group. The block holds two configurations. A new configuration packet can arrive while the groups of the previous frame are still in the block, and it is held, with ``s_axis_tready`` low, until one of the two stored configurations is no longer used by any group in the block.
+The frame ends after its last group. The block holds two configurations. A new configuration packet can arrive while the groups of the previous frame are still in the block, and it is held, with ``s_axis_tready`` low, until the frame of one of the two stored configurations has ended and the last beat of its last group has been passed to the output buffer.
 
 Quantized DC
 ------------
@@ -223,7 +223,7 @@ Each channel's quantized DC q(x, y) is a signed 16-bit integer. From the neighbo
    * - 2
      - N
    * - 3
-     - (W + N) shifted right by one, rounding toward minus infinity
+     - (W + N) / 2, rounded toward zero
    * - 4
      - W if \|N - NW\| < \|W - NW\|, else N
    * - 5
@@ -231,9 +231,9 @@ Each channel's quantized DC q(x, y) is a signed 16-bit integer. From the neighbo
    * - 6
      - NW
    * - 7
-     - (W + NW) shifted right by one, rounding toward minus infinity
+     - (W + NW) / 2, rounded toward zero
 
-The quantized DC is the prediction plus the residual, modulo 2^16, taken as signed. The sums of selections 3 and 7 are formed in full before the shift and never wrap, so the quantized DC of selection 7 is bits 16:1 of W + NW + 2 x residual. Because W, N and NW keep the edge definitions above, every selection predicts 0 at the top-left position, and selections 1 to 7 all predict W elsewhere on the first row and the first column. Selections 6 and 7 predict as given here from release 1.2 on, and release 1.1 predicts 0 for both.
+The quantized DC is the prediction plus the residual, modulo 2^16, taken as signed. The sums of selections 3 and 7 are formed in full before the division and never wrap, so the quantized DC of selection 7 is bits 16:1 of W + NW + 2 x residual + s, where s is 1 when W + NW is negative and 0 otherwise, and selection 3 is formed the same way from W + N. At the interior position (1, 1) with W = 0 and N = NW = -3, both selections predict -1. Because W, N and NW keep the edge definitions above, every selection predicts 0 at the top-left position, and selections 1 to 7 all predict W elsewhere on the first row and the first column. Selections 6 and 7 predict as given here from release 1.2 on, and release 1.1 predicts 0 for both.
 
 Arithmetic
 ----------
@@ -264,7 +264,7 @@ A position is smoothed when its frame's smoothing enable is set and 1 <= x <= W-
 - a = sat(round(856 x m + 3333 x E + 549 x D, 14)), the weighted average
 - g = min(16384, floor((\|a - m\| x r_mant x 2^r_shift + 128) / 256)), the gap normalized by the channel's reciprocal, with 14 fraction bits
 
-The gap of the position is G = max(8192, g_X, g_Y, g_B), and the blend factor is F = max(0, 49152 - 4 x G). Each channel's output is sat(m + round((a - m) x F, 14)). All neighbours are the chroma-from-luma values of the same group.
+The gap of the position is G = max(8192, g_X, g_Y, g_B), and the blend factor is F = max(0, 49152 - 4 x G). Each channel's output is sat(m + round((a - m) x F, 14)). All neighbours are the chroma-from-luma values of the same group. JPEG XL smooths across the edges of the groups inside a frame, and the block does not, so at a position on such an edge its output differs from a JPEG XL decoder's.
 
 Varblocks
 ---------
@@ -332,6 +332,8 @@ A DC beat carries an 8x8 varblock's smoothed X, Y and B in bits 19:0, 39:20 and 
 
 Each group's varblocks leave in raster order of their top-left positions. An 8x8 varblock leaves as one DC beat. A larger varblock leaves as the beats of channel X, then Y, then B, and within a channel in order of kx and then ky0, which is 2, 4 or 16 beats a channel for n = 2, 4 and 8. The groups leave in the order in which they arrived. The last beat of a group carries ``m_axis_tlast``, bit 122 and the group's error bit.
 
+Frames are not marked on the output. The receiver takes each frame's size, and any frame that the entropy decoder ends early, from the entropy decoder.
+
 Errors
 ------
 
@@ -358,6 +360,8 @@ Each of these events sets the error bit of a group. An event inside a group belo
      - as under Varblocks
    * - a first configuration beat while a group is open
      - the group is completed with padding positions, and the frame ends
+
+A first configuration beat completes an open group and ends the frame when it arrives, whether or not a second beat follows it.
 
 A padding position has zero residuals, selection 0 and strategy 0, and is inserted at one position per cycle while ``s_axis_tready`` is low. The accepted varblocks of a padded group are completed as usual. A first configuration beat between the groups of a frame ends the frame without an error, and its remaining groups are not sent. No input sequence can leave the block waiting: every group that starts is completed and sent.
 
@@ -393,4 +397,4 @@ The registered copies of ``m_axis_tready OR NOT m_axis_tvalid`` stop the block o
 Throughput
 ----------
 
-With ``m_axis_tready`` high and the input offered in every cycle, a group of 8x8 varblocks moves one position per cycle through whole rows, and a group of 64x64 varblocks takes twelve cycles per position once the smoothed DC store has filled. At the end of each group the input is held for W + 1 cycles while its last row is written out.
+With ``m_axis_tready`` high and the input offered in every cycle, a group of 8x8 varblocks moves one position per cycle through whole rows, and a group of 64x64 varblocks takes twelve cycles per position once the smoothed DC store has filled. At the end of each group the input is held for W + 1 cycles while its last row is written out. The hold can begin after beats of the next group have been taken, and the cycle in which it begins is free.

@@ -1,7 +1,7 @@
 Plan
 ====
 
-``dclf`` is the DC reconstruction and low-frequency coefficient stage of one JPEG XL decode pipe. It receives quantized DC residuals on a 128-bit AXI4-Stream, rebuilds the quantized DC of the X, Y and B channels, dequantizes it, applies chroma-from-luma and adaptive DC smoothing, transforms the DC samples of every large varblock into its low-frequency coefficients (LLF), and sends DC values and coefficients on a second 128-bit AXI4-Stream to AC reconstruction. The accelerator holds eight decode pipes with one ``dclf`` in each. The block is a flat ASAP7 macro of about 50,000 cells and nine SRAM macros, closed at 1 GHz at SS (0.63 V, 100 C) from release 2.0 on (800 MHz up to release 1.2), with hold met at FF, full scan and clock gating throughout. The ports, beat formats and arithmetic are specified in the Interface document. The reference model is ``model/dclf_model.py``.
+``dclf`` is the DC reconstruction and low-frequency coefficient stage of one JPEG XL decode pipe. It receives quantized DC residuals on a 128-bit AXI4-Stream, rebuilds the quantized DC of the X, Y and B channels, dequantizes it, applies chroma-from-luma and adaptive DC smoothing, transforms the DC samples of every large varblock into its low-frequency coefficients (LLF), and sends DC values and coefficients on a second 128-bit AXI4-Stream to AC reconstruction. The accelerator holds eight decode pipes with one ``dclf`` in each. The block is a flat ASAP7 macro with nine SRAM macros, closed at 1 GHz at SS (0.63 V, 100 C) from release 2.0 on (800 MHz up to release 1.2), with hold met at FF, full scan and clock gating throughout. The ports, beat formats and arithmetic are specified in the Interface document. The reference model is ``model/dclf_model.py``.
 
 Units and pipeline
 ------------------
@@ -111,7 +111,7 @@ Each SRAM read port is followed by the consumer's stage register, which holds wi
 Clock, reset and scan
 ---------------------
 
-There is one clock, ``clk``, 1.0 ns in the ``func`` mode and 10 ns in the ``shift`` mode, with both streams synchronous to it. ``rst_n`` is registered at the south edge and copied once for each of the four regions. The pin register holds ``s_axis_tready`` and ``m_axis_tvalid`` low, and the regional copy releases them, so no port accepts a transfer while the logic behind it is in reset. While the reset is active the stall is forced off, so every clock-gate enable is on, and every SRAM enable is low. Datapath registers have no reset.
+There is one clock, ``clk``, 1.0 ns in the ``func`` mode and 10 ns in the ``shift`` mode, with both streams synchronous to it. ``rst_n`` is registered at the south edge and copied once for each of the four regions. The pin register holds ``s_axis_tready`` and ``m_axis_tvalid`` low, and the regional copy releases them, so no port accepts a transfer while the logic behind it is in reset. While the reset is active the stall is forced off, the clock gates of the control registers are enabled, and every SRAM enable is low. Datapath registers have no reset.
 
 Every group of registers is clocked through a ``clock_gate`` (an ICG cell whose test enable is ``scan_en``), and every SRAM enable is low while ``scan_en`` is high. After the floorplan a script replaces every flip-flop with SDFHx1, and after global placement it stitches eight chains by location. Once the clock tree is built, and before any hold repair, each chain is reordered so that its links join flops whose clock paths part late. A chain keeps its flops, its ends and the location order, and each step may only take a flop up to 40 places ahead or one on the same leaf net within 15 um. SDFHx1 has only an inverted output, so the shifted data inverts at every stage of a chain.
 
@@ -125,7 +125,7 @@ After routing, the ECO round gives a clock gate whose clock pin is slower than 5
 
 The SRAM clock pins are taken off before the tree is built and hang on the second branch, which starts at the pin so that its long wires load no register trunk. Macros whose clock pins face one channel share a group buffer (BUFx16f), and each group's wire runs north from the pin, across the logic band and into its channel with a repeater every 70 um. The ring banks' clock pins lie at the north ends of their channels, about 315 um of wire from the pin, so even this branch is slower at FF than the register branch would be. Delay stages (BUFx12) are therefore put in front of the register branch at the pin until every group leads the registers that drive it by 75 ps at FF, and each group that then leads by more than 110 ps gets delay stages (BUFx2) of its own. The lower bound of 60 ps meets the macros' 50 ps input hold and the 10 ps hold uncertainty by skew, and the upper bound keeps the read data, 218 ps after the macro clock, clear of the hold time of the registers that capture it. Both are judged at FF, where buffer delay shrinks most. At SS the lead is two to three times larger, which the setup repair of the register-to-macro paths has to absorb. At 1 GHz a path into a macro pin has 1,000 - 35 - 50 ps less the lead, so the lead at SS is bounded at 350 ps, which leaves about 525 ps of path after the derates on both clock paths. A group over the bound gets delay stages of its own as far as its lead at FF stays at 75 ps.
 
-The ECO rounds leave setup misses down to -30 ps, hold misses down to -10 ps and slew misses to threshold-voltage swaps, since any added cell costs a full reroute. The slowest data cell of each of the worst setup paths goes one flavour faster in its own footprint (RVT to LVT, LVT to SLVT, buffers to LVT at most), and a swap that takes hold under its floor is undone.
+The ECO rounds leave setup misses down to -50 ps, hold misses down to -10 ps and slew misses to threshold-voltage swaps, since any added cell costs a full reroute. The slowest data cell of each of the worst setup paths goes one flavour faster in its own footprint (RVT to LVT, LVT to SLVT, buffers to LVT at most), and a swap that takes hold under its floor is undone.
 
 Floorplan
 ---------
@@ -216,7 +216,7 @@ Timing budgets
    * - output stream and ``m_axis_tready``
      - 480 ps outside (48%), counted from the mean arrival, so about 485 ps from a port register at the mean to the pin; the output registers stand at the east edge, and the four registers that capture the ready each stand in their region
    * - port registers
-     - clock within 50 ps (5% of the period) of the mean at every corner, aimed at 40 ps
+     - clock within 50 ps (5% of the period) of the mean at every corner, aimed at 35 ps
    * - stall
      - the ready copies drive every clock-gate enable and SRAM enable of their region in one cycle, about 280 um across the block at most
    * - SRAM
@@ -242,7 +242,7 @@ Neither synthesis nor the flow moves a register, so setup and hold at SS and FF 
 Size
 ----
 
-The first synthesis gave 64,471 cells and 10,675 flip-flops against the plan's 50,000 and 6,500. The difference is in the registers: the side registers of the nine SRAM read ports, the transform's 8x8 intermediate, and the two-stage multipliers of dequantization and smoothing. ``MAC_LANES`` stays at 4, since the lane count is set by the 12-cycle worst case, and the planned size is corrected to the synthesized one. The table per unit is in the run record of the first synthesis.
+The required size is about 50,000 cells, and the sign-off size check holds the synthesized netlist to 1.5 times that, 75,000 cells. The synthesized netlist of run r18 has 62,802 cells by the size check's count (66,419 with buffers and ties). The difference is in the registers: the side registers of the nine SRAM read ports, the transform's 8x8 intermediate, and the two-stage multipliers of dequantization and smoothing. ``MAC_LANES`` stays at 4, since the lane count is set by the 12-cycle worst case. The table per unit is in the run record of the first synthesis.
 
 RTL freeze
 ----------
@@ -252,7 +252,7 @@ The RTL is frozen with the outline above, at the state of the RTL files in commi
 Release 1.2
 -----------
 
-Release 1.2 added predictor selections 6 and 7 (see the interface specification, Quantized DC) as a functional ECO on the database of release 1.1. Its patches, netlist delta, held-wire route step and sign-off configuration stay at its release commit, which rebuilds both databases with the limits file that it holds. From release 2.0 on the change is part of the RTL, the model, the case generator and the testbench. In each lane, stage a decodes every selection from 1 to 7, and stage b holds two more flags, one for NW and one for the average of W and NW. NW + residual comes from stage-b registers, off the loop. The selection-7 sum holds W, so it is on the loop beside the selection-3 sum.
+Release 1.2 added predictor selections 6 and 7 (see the interface specification, Quantized DC) as a functional ECO on the database of release 1.1. Its patches, netlist delta, held-wire route step and sign-off configuration stay at its release commit, which rebuilds both databases with the limits file that it holds. From release 2.0 on the change is part of the RTL, the model, the case generator and the testbench. In each lane, stage a decodes every selection from 1 to 7, and stage b holds two more flags, one for NW and one for the average of W and NW. NW + residual comes from stage-b registers, off the loop. The selection-7 sum holds W, so it is on the loop beside the selection-3 sum. Both averages round toward zero. Each is formed twice, once with a carry-in of one below the doubled residual, and the sign of its pair sum, a 16-bit compare of W against the inverted N or NW that runs beside the adders, picks the second sum when the pair sum is negative.
 
 Release 2.0
 -----------
@@ -266,4 +266,4 @@ The first step is a table of the worst setup slack and the failing endpoints by 
 - The SRAM branch leads the registers by about 180 to 290 ps at SS, so a path into an SRAM pin has about 1,000 - 35 - 50 - 290 = 625 ps. The address selects of the ring banks and of the quantized row store leave out the stall and the grants, because an address counts only while its macro is enabled. The quantized row store's enable takes the run from its own three registers (the stall copy, the ring's full flag and the smoothing flush) through a gate of its own, and the top-left flag of the scheduler's next scan row is registered. The ring banks' enables, whose worst paths start in the transform's fetch control, and the dequantized rows' enables are left to the repair after the tree. Registering them a cycle early beside the macro pins would need the transform's fetch control and the smoothing flush in next-state form.
 - Each copy of the stall and of the reset is an instance of its own register wrapper, placed in its region, because synthesis merges copies written as one vector register into a single flip-flop. The synthesis script counts the copies and stops if any is merged.
 - The loop and other register-to-register paths take SLVT cells where the path report shows the need. Synthesis maps to RVT and LVT for a delay target derived from the period, and repair may use SLVT. Flip-flops and the clock tree stay RVT or LVT unless a report shows the need.
-- The clock tree holds the port registers within about 40 ps of the mean at every corner, puts each lane's q and head clock gates on one leaf net with equal gated depth, keeps the SRAM lead of at least 60 ps at FF and bounds it at SS.
+- The clock tree holds the port registers within about 35 ps of the mean at every corner, puts each lane's q and head clock gates on one leaf net with equal gated depth, keeps the SRAM lead of at least 60 ps at FF and bounds it at SS.

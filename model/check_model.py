@@ -51,10 +51,13 @@ check("select north", model.predict(4, 5, 20, 10), 20)
 check("select west", model.predict(4, 7, 3, 4), 7)
 check("gradient", model.predict(5, 5, 20, 10), 15)
 check("gradient clamped", model.predict(5, 10, 20, 30), 10)
-check("average negative", model.predict(3, -3, -4, 0), -4)
+check("average negative", model.predict(3, -3, -4, 0), -3)
+check("average negative even", model.predict(3, -3, -5, 0), -4)
+check("average odd toward zero", model.predict(3, 0, -3, -3), -1)
 check("north-west", model.predict(6, 5, 20, 10), 10)
 check("average north-west", model.predict(7, 5, 20, 10), 7)
-check("average north-west negative", model.predict(7, -3, 20, -4), -4)
+check("average north-west negative", model.predict(7, -3, 20, -4), -3)
+check("average north-west odd toward zero", model.predict(7, 0, -3, -3), -1)
 check("average north-west beyond 16 bits", model.predict(7, 32767, -32768, 32766), 32766)
 
 # group edge rules
@@ -69,10 +72,16 @@ quantized = model.reconstruct(wrapped)
 check("wrap", (quantized[0][0][1], quantized[1][0][1]), (-32768, -1))
 
 # 3x2 group, X with selections 6, 7, 6 over 7, 6, 7: the first row gives 32767, 32767 + 1 and -32768 - 1,
-# the second 32767 - 2, 32767 + 4 and ((-32765 - 32768) >> 1) - 2, each modulo 2^16
+# the second 32767 - 2, 32767 + 4 and (-32765 - 32768) / 2 - 2 with the quotient rounded toward zero, each modulo 2^16
 edges = group(config(width=3, height=2))
 edges.positions = [model.Position([r, 0, 0], [s, 0, 0], 0) for r, s in [(32767, 6), (1, 7), (-1, 6), (-2, 7), (4, 6), (-2, 7)]]
-check("north-west edges and wrap", model.reconstruct(edges)[0], [[32767, -32768, 32767], [32765, -32765, 32767]])
+check("north-west edges and wrap", model.reconstruct(edges)[0], [[32767, -32768, 32767], [32765, -32765, -32768]])
+
+# 2x2 group with W + N = W + NW = -3 at (1, 1), which both averages take to -1 in every channel
+for selection in (3, 7):
+    odd = group(config(multiplier=(64, 64, 64)))
+    odd.positions = [model.Position([r] * 3, [s] * 3, 0) for r, s in [(-3, 0), (-3, 0), (0, 0), (0, selection)]]
+    check(f"selection {selection} negative odd sum", [plane[1][1] for plane in model.reconstruct(odd)], [-1, -1, -1])
 
 # single-column group, Y: -5, then -5 + 3 and -2 - 32767
 column = group(config(width=1, height=3))

@@ -196,13 +196,17 @@ class Parser:
             self.close_group()
 
 
+def halve(value):
+    return -(-value // 2) if value < 0 else value // 2
+
+
 def predict(selection, west, north, north_west):
     if selection == 1:
         return west
     if selection == 2:
         return north
     if selection == 3:
-        return (west + north) >> 1
+        return halve(west + north)
     if selection == 4:
         return west if abs(north - north_west) < abs(west - north_west) else north
     if selection == 5:
@@ -210,7 +214,7 @@ def predict(selection, west, north, north_west):
     if selection == 6:
         return north_west
     if selection == 7:
-        return (west + north_west) >> 1
+        return halve(west + north_west)
     return 0
 
 

@@ -498,6 +498,46 @@ def case_predictors():
     return beats
 
 
+# W + N and W + NW at (1, 1), the selections of X, Y and B there, and the DC beat of (1, 1).
+# a sum of -3 gives -1 toward zero where a shift gives -2, -1 gives 0 and -32767 gives -16383,
+# and 3 and -4 give 1 and -2 either way
+ROUNDING_FRAMES = [
+    (-3, [3, 3, 3], 0x14040400000000000FFFFFFFFFFFFFFF),
+    (-3, [7, 7, 7], 0x14040400000000000FFFFFFFFFFFFFFF),
+    (3, [3, 7, 3], 0x14040400000000000000010000100001),
+    (-4, [7, 3, 7], 0x14040400000000000FFFFEFFFFEFFFFE),
+    (-1, [3, 7, 3], 0x14040400000000000000000000000000),
+    (-32767, [7, 3, 7], 0x14040400000000000FC001FC001FC001),
+]
+
+
+def rounding_frame(pair_sum, selection):
+    """One 2x2 group with W = 0 and N = NW = pair_sum at (1, 1), and the dequantized DC equal to q."""
+    beats = config_beats((64, 64, 64), (0, 0), 2, 2, 0, 0)
+    beats.append(position_beat([pair_sum] * CHANNELS, [0] * CHANNELS, 0))
+    beats.append(position_beat([pair_sum] * CHANNELS, [0] * CHANNELS, 0))
+    beats.append(position_beat([0] * CHANNELS, [0] * CHANNELS, 0))
+    beats.append((1, position_beat([0] * CHANNELS, selection, 0)[1]))
+    return beats
+
+
+def case_rounding():
+    beats = []
+    for pair_sum, selection, _ in ROUNDING_FRAMES:
+        beats += rounding_frame(pair_sum, selection)
+
+    # the expected beats are typed from the specification, so a model that rounds the averages
+    # any other way stops the generation here
+    output = dclf_model.run(beats)
+    if len(output) != 4 * len(ROUNDING_FRAMES):
+        raise ValueError(f"rounding: {len(output)} output beats, expected {4 * len(ROUNDING_FRAMES)}")
+    for index, (_, _, expected) in enumerate(ROUNDING_FRAMES):
+        last, data = output[4 * index + 3]
+        if (last, data) != (1, expected):
+            raise ValueError(f"rounding frame {index}: DC beat of (1, 1) is {last:x}{data:032x}, expected 1{expected:032x}")
+    return beats
+
+
 CASES = {
     "workload": case_workload,
     "thru_8x8": case_thru_8x8,
@@ -508,6 +548,7 @@ CASES = {
     "extremes": case_extremes,
     "bands": case_bands,
     "predictors": case_predictors,
+    "rounding": case_rounding,
 }
 
 
