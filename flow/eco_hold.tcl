@@ -74,7 +74,52 @@ proc clock_cells {} {
   return [list $own_launch $own_capture]
 }
 
+# The database keeps a name's brackets escaped where the timer does not.
+proc db_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+# Clock cells that drive the register the port delays count from. The
+# functional SDC takes as reference the register nearest the mean clock
+# arrival when it is read, so a swap on its clock path would move every port
+# budget in this session only; sign-off reads the SDC afresh and picks the
+# register nearest the mean again (run r18 lost 7.8 ps of hold that way).
+proc reference_clock_cells {} {
+  global block
+  set cells {}
+  foreach key [array names ::clock_arrival::chosen] {
+    set label [join [lrange [split $key ,] 1 end] ,]
+    set slash [string last / $label]
+    set inst [db_inst [string range $label 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "reference register [string range $label 0 [expr {$slash - 1}]] not in the database"
+    }
+    set iterm [$inst findITerm [string range $label [expr {$slash + 1}] end]]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      lappend cells [string map {\\ {}} [$cell getName]]
+      set iterm [$cell findITerm CLK]
+      if {$iterm eq "NULL"} {
+        set iterm [$cell findITerm A]
+      }
+    }
+  }
+  return $cells
+}
+set reference_cells [reference_clock_cells]
+
 set report [open $reports/eco_hold.txt w]
+puts $report "reference [llength $reference_cells] clock cells of the port delays' register, kept"
+
 puts $report [format "before  setup %.1f ps  hold %.1f ps" [slack_ps max] [slack_ps min]]
 
 # setup swaps
@@ -215,6 +260,214 @@ foreach pin $slew_pins {
 }
 puts $report "slew    [llength [slew_violators]] pins over their limit after $slew_swaps swaps"
 
+# port buffer swaps
+# A hold miss from an input port counts from the registers' mean arrival, so
+# a clock swap at the capture only moves the miss to other endpoints. The
+# port's buffer takes a hold buffer of its own size instead, where the routed
+# wire's ends on M1 lie on the same pins and clear the rest of the cell by
+# the M1 spacing, so that no wire changes.
+set m1_spacing 18
+
+proc boxes_of {master names} {
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] ni $names} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M1"} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc obstruction_boxes {master} {
+  set boxes {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# M1 of a net's routed wire that lies in an instance, in the master's frame
+# (rows are N or FS): via landings as their M1 enclosure, and M1 segments.
+proc m1_ends {inst net} {
+  set ends {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $ends
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set height [expr {[$box yMax] - $y0}]
+  set flip [expr {[$inst getOrient] eq "MX"}]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  set previous {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set previous {}
+      continue
+    }
+    if {$op == $odb::dbWireDecoder_RECT && [$decoder getLayer] ne "NULL" && [[$decoder getLayer] getName] eq "M1"} {
+      lappend ends [list patch {*}$point {*}$point]
+      continue
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "M1" && [llength $previous]} {
+        lappend ends [list segment {*}$previous {*}$point]
+      }
+      set previous $point
+      continue
+    }
+    if {$op == $odb::dbWireDecoder_TECH_VIA && [[[$decoder getTechVia] getBottomLayer] getName] eq "M1"} {
+      foreach via_box [[$decoder getTechVia] getBoxes] {
+        if {[[$via_box getTechLayer] getName] eq "M1"} {
+          lassign $point x y
+          lappend ends [list enclosure [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+            [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+        }
+      }
+      set previous $point
+    }
+  }
+  set local {}
+  foreach end $ends {
+    lassign $end kind ax ay bx by
+    set lx1 [expr {min($ax, $bx) - $x0}]
+    set lx2 [expr {max($ax, $bx) - $x0}]
+    set ly1 [expr {min($ay, $by) - $y0}]
+    set ly2 [expr {max($ay, $by) - $y0}]
+    if {$lx2 < 0 || $ly2 < 0 || $lx1 > [$box xMax] - $x0 || $ly1 > $height} {
+      continue
+    }
+    if {$flip} {
+      lassign [list [expr {$height - $ly2}] [expr {$height - $ly1}]] ly1 ly2
+    }
+    lappend local [list $kind $lx1 $ly1 $lx2 $ly2]
+  }
+  return $local
+}
+
+proc touches {box boxes gap} {
+  lassign $box ax1 ay1 ax2 ay2
+  foreach other $boxes {
+    lassign $other bx1 by1 bx2 by2
+    if {$ax1 < $bx2 + $gap && $bx1 < $ax2 + $gap && $ay1 < $by2 + $gap && $by1 < $ay2 + $gap} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A segment or a via landing's centre must lie on the new pin of its own
+# terminal, and its metal must clear the other pins and the obstructions.
+proc keeps_wires {inst master} {
+  global m1_spacing
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$master findMTerm $name] eq "NULL"} {
+      return 0
+    }
+    set own [boxes_of $master [list $name]]
+    set others [obstruction_boxes $master]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getName] ne $name && [$mterm getSigType] ni {POWER GROUND}} {
+        lappend others {*}[boxes_of $master [list [$mterm getName]]]
+      }
+    }
+    foreach end [m1_ends $inst $net] {
+      lassign $end kind x1 y1 x2 y2
+      if {$kind eq "patch"} {
+        return 0
+      }
+      set centre [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+      if {![touches $centre $own 0.5] || [touches [list $x1 $y1 $x2 $y2] $others $m1_spacing]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc hold_twin {inst} {
+  set master [$inst getMaster]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![string match HB* [$other getName]] || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+        continue
+      }
+      if {[keeps_wires $inst $other]} {
+        return [$other getName]
+      }
+    }
+  }
+  return ""
+}
+
+set port_swaps 0
+set tried {}
+for {set round 0} {$round < $round_limit && [slack_ps min] < $hold_margin_ps} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $hold_margin_ps -sort_by_slack]
+  set swapped_one 0
+  foreach path $paths {
+    set points [get_property $path points]
+    if {[llength $points] < 3} {
+      continue
+    }
+    set start [get_property [lindex $points 0] pin]
+    if {[string first / [get_full_name $start]] >= 0} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects [get_property [lindex $points 1] pin]]]
+    if {$name in $tried} {
+      continue
+    }
+    lappend tried $name
+    set inst [db_inst $name]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      continue
+    }
+    set other [hold_twin $inst]
+    if {$other eq ""} {
+      puts $report "port    $name $master has no hold buffer of its size that keeps its wires"
+      continue
+    }
+    set hold [slack_ps min]
+    set setup [slack_ps max]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$other] 0]
+    set new_hold [slack_ps min]
+    set new_setup [slack_ps max]
+    if {$new_hold > $hold && $new_setup >= min($setup_margin_ps, $setup)} {
+      puts $report [format "port    %s %s to %s, hold %.1f to %.1f ps, setup %.1f ps" $name $master $other $hold $new_hold $new_setup]
+      incr port_swaps
+      set swapped_one 1
+      break
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  }
+  if {!$swapped_one} {
+    break
+  }
+}
+puts $report [format "port    %d swaps, setup %.1f ps  hold %.1f ps" $port_swaps [slack_ps max] [slack_ps min]]
+
 # swaps
 # A launch clock cell goes to RVT, which delays the launch, and a capture
 # clock cell to LVT, which advances the capture. A swap stays only if the
@@ -224,10 +477,14 @@ for {set round 0} {$round < $round_limit && [slack_ps min] < $hold_margin_ps} {i
   lassign [clock_cells] launch capture
   set candidates {}
   foreach cell $launch {
-    lappend candidates [list $cell R]
+    if {$cell ni $reference_cells} {
+      lappend candidates [list $cell R]
+    }
   }
   foreach cell $capture {
-    lappend candidates [list $cell L]
+    if {$cell ni $reference_cells} {
+      lappend candidates [list $cell L]
+    }
   }
   set improved 0
   foreach candidate $candidates {
