@@ -121,9 +121,12 @@ for band in bands:
 
 # where each pin's block wire lies
 # A pin whose drawn metal reaches no further wire of the block (an unread
-# input) is probed on the pin itself, which must then be drawn metal.
+# input) is probed on the pin itself, which must then be drawn metal. The
+# wire is probed on its part inside the ring, since a long wire's middle
+# lies beyond it.
 probes = {}
 misses = []
+inner = db.Region(outline.to_itype(layout.dbu)) - db.Region(outline.enlarged(-inside, -inside).to_itype(layout.dbu))
 for pin, (layer, box) in pins.items():
     index = layout.find_layer(*entries[layer])
     pin_region = db.Region(box.to_itype(layout.dbu))
@@ -133,8 +136,11 @@ for pin, (layer, box) in pins.items():
             drawn.insert(shape.polygon)
     beyond = [polygon for polygon in (drawn - pin_region).each() if polygon.is_box()]
     beyond = [polygon for polygon in beyond if not drawn.interacting(pin_region).interacting(db.Region(polygon)).is_empty()]
-    if beyond:
-        probes[pin] = (layer, place * beyond[0].bbox().to_dtype(layout.dbu).center(), "wire")
+    near = db.Region(beyond[0]) & inner if beyond else db.Region()
+    if beyond and not near.is_empty():
+        probes[pin] = (layer, place * near.bbox().to_dtype(layout.dbu).center(), "wire")
+    elif beyond:
+        misses.append(("pins whose block wire lies beyond the ring", f"{pin} on {layer}"))
     elif (pin_region - drawn).is_empty():
         probes[pin] = (layer, place * box.center(), "pin")
     else:
