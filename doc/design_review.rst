@@ -247,3 +247,28 @@ Release 2.0.1 corrects the hand-off GDS of release 2.0. The fault was found in t
      - high
      - The finish stage copies every pin shape to its layer's drawn datatype and stops unless every DEF pin is drawn over its whole shape and joined to its net's wire. The abstract's pin shapes equal the drawn pin metal. The trial's DRC reads the drawn datatypes alone, and a connection check follows each top net to the block's wire.
      - the finish stage's ``pin_metal`` check, the abstract's ``abstract_metal`` item and the trial's ``trial_connect``, each with its bad input. Run r16: release 2.0's GDS fails all three (314 of 314 pin shapes not drawn, 281 of 281 top nets open, and on the drawn layers alone the trial's 2 ``M4.S.5`` markers at ``m_axis_tdata[9]``), and with the pin metal all three pass, the block band gaining no marker of the kit's deck (88 fewer). Run r17, the clean run: ``pin_metal`` and ``abstract_metal`` pass, and the trial has 0 new markers on the drawn layers and 281 of 281 connections.
+
+Release 2.1
+-----------
+
+Release 2.1 corrects the rounding of predictor selections 3 and 7 and is implemented again from RTL in the frozen outline. The fault was found against JPEG XL, not in a review, and it is listed here with a second fault that its first layout run showed, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - J1
+     - A 2x2 frame whose position (1, 1) has W = 0 and N = NW = -3 with selection 3 or 7. JPEG XL predicts (W + N) / 2 rounded toward zero, -1, and the lanes took bits 16:1 of W + N + 2 x residual, which floors it to -2. Every later prediction from that value inherits the error.
+     - high
+     - Each average is formed twice, the second with a carry-in of one below the doubled residual, and a 16-bit compare of W against the inverted N or NW, beside the adders, picks the second for a negative pair sum. The model, the case generator and the interface specification round toward zero.
+     - the bench run ``rounding`` (pair sums -3, 3, -4, -1 and -32767), which fails on the previous lane at 8 beats and passes on the new one; the model's self-check; ``equiv`` and ``rtl`` on the new netlist; the loop slack at placement (+28.2 ps before, +23.8 ps after) and on the final database of run r19 (+31.0 ps).
+   * - J2
+     - The second ECO round judged hold with the SDC read once, and its clock swaps delayed the clock of the register that every port delay counts from. In run r18 it reported +1.9 ps, while a fresh session, which picks the register nearest the mean again, read -7.7 ps from ``scan_in[7]`` to the first flop of chain 7, and sign-off -6.5 ps at FF.
+     - high
+     - The reference register's clock cells are kept out of the swaps, and a hold miss from an input port is met by the port buffer's hold twin of the same size where the routed M1 ends stay on the same pins.
+     - the sign-off ``slack`` check: 32 of 36 in run r18, and 36 of 36 in run r19 on the repaired database (``scan_in_7_buffer`` to HB2xp67, hold +1.8 ps in the finish stage's fresh session and in sign-off).

@@ -121,7 +121,7 @@ The port budgets count from the registers' mean clock arrival, and sign-off hold
 
 The tree stage and the route stage repair hold with the kit's delay cells (HB1xp67 to HB4xp67) at margins of 5 and 16 ps, and then resize each hold buffer to the smallest of them that still meets its margin. The route stage's margin covers the worst error of its estimate against extraction on register paths (15.2 ps in run r07).
 
-After routing, the ECO round gives a clock gate whose clock pin is slower than 50 ps at TT a clock buffer halfway along its leaf wire, repairs slew and hold on extracted parasitics, and routes the design again. Hold misses that this leaves are met by moving clock buffers of the launch side to RVT or of the capture side to LVT. The two flavours share footprint and pins, so no wire changes.
+After routing, the ECO round gives a clock gate whose clock pin is slower than 50 ps at TT a clock buffer halfway along its leaf wire, repairs slew and hold on extracted parasitics, and routes the design again. Hold misses that this leaves are met by moving clock buffers of the launch side to RVT or of the capture side to LVT. The two flavours share footprint and pins, so no wire changes. The register that the port delays count from keeps its clock buffers, because a swap there would move every port budget, and the SDC picks the register nearest the mean arrival again whenever it is read. A hold miss from an input port is met by giving the port's buffer a hold buffer of the same size (HB2xp67 for BUFx2), where every M1 end of the routed wires stays on the same pin and clears the cell's other metal by the M1 spacing.
 
 The SRAM clock pins are taken off before the tree is built and hang on the second branch, which starts at the pin so that its long wires load no register trunk. Macros whose clock pins face one channel share a group buffer (BUFx16f), and each group's wire runs north from the pin, across the logic band and into its channel with a repeater every 70 um. The ring banks' clock pins lie at the north ends of their channels, about 315 um of wire from the pin, so even this branch is slower at FF than the register branch would be. Delay stages (BUFx12) are therefore put in front of the register branch at the pin until every group leads the registers that drive it by 75 ps at FF, and each group that then leads by more than 110 ps gets delay stages (BUFx2) of its own. The lower bound of 60 ps meets the macros' 50 ps input hold and the 10 ps hold uncertainty by skew, and the upper bound keeps the read data, 218 ps after the macro clock, clear of the hold time of the registers that capture it. Both are judged at FF, where buffer delay shrinks most. At SS the lead is two to three times larger, which the setup repair of the register-to-macro paths has to absorb. At 1 GHz a path into a macro pin has 1,000 - 35 - 50 ps less the lead, so the lead at SS is bounded at 350 ps, which leaves about 525 ps of path after the derates on both clock paths. A group over the bound gets delay stages of its own as far as its lead at FF stays at 75 ps.
 

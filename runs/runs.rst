@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures against which the check ``record`` compares later runs. From run r14 on it holds the figures of r14's whole sign-off run at 1 GHz. Runs r01 to r13 are of the 800 MHz grade.
+Each row is one run of the flow on the full-size design, named by the commit whose files it used. Slack is at SS in the ``func`` mode with 5% derate and 35 ps setup uncertainty, hold at FF, from the flow's own timing report of the stage reached (ideal clocks before the clock tree). A dash means that the stage reached does not give the figure. The file ``runs/signoff.csv`` is written by ``signoff run signoff/dclf.toml --record`` and holds the main figures against which the check ``record`` compares later runs. From run r14 on it held the figures of r14's whole sign-off run at 1 GHz, and from run r19 on it holds r19's. Runs r01 to r13 are of the 800 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +186,23 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0 router markers, ``drc`` and ``lvs`` pass; trial 0 new DRC markers on the drawn layers, 281 of 281 connections
      - 10,516.1 (4,176 hold buffers, 2.83%; SLVT 1.1%)
      - record r17
+   * - r18
+     - 361d57f
+     - clean ``make signoff`` of the rounding change in one launch: every stage to the final database (2 h 3 min 36 s), sign-off run SIGNOFF FAIL on ``slack`` (hold -6.5 ps at FF from ``scan_in[7]``, which the second ECO round had judged met) and ``record`` (wire +2.09%); views and own checks stopped
+     - +11.8 ps
+     - 0
+     - -6.5 ps
+     - 0
+     - 0 router markers, ``drc`` and ``lvs`` pass
+     - 10,659.1
+     - record r18
+   * - r19
+     - 0d23c1a, then cfb4187 for ``--release``
+     - ``make signoff`` on a copy of r18's build with the corrected second ECO round: that round, finishing, sign-off run (all but ``record`` passed), views and view checks, own checks; ``--record`` renewing the figure record; ``--release``; trial top
+     - +11.8 ps
+     - 0
+     - +4.2 ps (+1.8 ps at SS on a macro path)
+     - 0
+     - 0 router markers, ``drc`` and ``lvs`` pass
+     - 10,659.1 (3,982 hold buffers, 2.70%; SLVT 1.2%)
+     - record r19

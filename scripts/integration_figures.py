@@ -80,7 +80,8 @@ FIGURES = [
     ("Constraints and timing views", "func share of the block", "block_share", r"which is ([\d,]+) ps from an input pin to its first register and ([\d,]+) ps from its last register"),
     ("Constraints and timing views", "shift budget of the tester", "shift_budget", r"the tester has ([\d.]+) ns on every port"),
     ("Constraints and timing views", "sign-off setup at SS, func and shift", "signoff_setup", r"setup slack was ([-+\d.]+) ps at SS in ``func`` and ([-+\d.]+) ns in ``shift``"),
-    ("Constraints and timing views", "sign-off hold at FF, both modes, least of all corners", "signoff_hold", r"hold slack ([-+\d.]+) ps at FF in (both modes), the (least of all corners)"),
+    ("Constraints and timing views", "sign-off hold at FF, both modes, least of all corners", "signoff_hold",
+     r"hold slack ([-+\d.]+) ps at FF in (both modes)(?:, the |\. The )(least of all corners|least hold slack of all corners is at \w+)"),
     ("Constraints and timing views", "least output setup at SS and hold at FF", "output_slacks", r"with at least ([\d.]+) ps of setup slack at SS and ([\d.]+) ps of hold slack at FF"),
     ("Constraints and timing views", "insertion to the reference register at SS", "insertion_SS",
      r"Insertion to the reference register, late\s*\n(?:.*\n)*?\s+\* - SS\s*\n\s+- (.*)\n\s+- (.*)\n\s+- (.*)\n"),
@@ -116,8 +117,8 @@ FIGURES = [
     ("Scan", "capture period", "capture_period", r"timed by the ``func`` mode at ([\d.]+) ns"),
     ("Scan", "scan_en loads", "scan_enable_loads", r"reaches ([\d,]+) ``SE`` pins, (\d+) clock gates and the (\w+) SRAM enables"),
     ("Scan", "scan_en change at SS, to the farthest clock gate and its setup miss", "scan_enable_setup", r"took ([\d,.]+) ps at SS and missed setup by ([\d,.]+) ps"),
-    ("Scan", "scan_en change at FF, hold miss", "scan_enable_hold", r"missed hold by ([\d.]+) ps at FF"),
-    ("Scan", "scan_en change window", "scan_enable_window", r"at least (\d+) ps after one edge and at least ([\d.]+) ns before the next"),
+    ("Scan", "scan_en change at FF, least hold slack", "scan_enable_hold", r"At FF every endpoint met hold, the nearest ``SE`` pin by ([\d.]+) ps"),
+    ("Scan", "scan_en change window", "scan_enable_window", r"must reach the pin at least ([\d.]+) ns before the next edge, so the cycle"),
     ("Scan", "shortest cycle of a scan_en change", "scan_enable_cycle", r"must be at least ([\d.]+) ns long, and a change between two cycles of ([\d.]+) ns fails"),
     ("Scan", "shift cycle, budget and what is left", "scan_enable_shift", r"In a (\d+) ns shift cycle the ``shift`` budget of (\d+) ns leaves ([\d.]+) ns"),
     ("Scan", "least hold slack at FF and where", "hold_link", r"least hold slack at FF \(([-+\d.]+) ps, run r\d+\) is on (a chain link)"),
@@ -173,7 +174,7 @@ FIGURES = [
      r"On release 2\.0's GDS the DRC finds (\d+) new markers in the merged frame \((.*?)\) and the connection check finds (\d+) of (\d+) pins open"),
     ("Keep-out and trial integration", "trial threads and time, DRC time", "trial_time", r"The trial was run with (\w+) threads and took ([\d,]+) s, of which ([\d,]+) s was the DRC"),
     ("Known limitations", "drc windows drawn", "drc_windows", r"drew (\d+) of the block's (\d+) windows"),
-    ("Known limitations", "scan_en change window, again", "scan_enable_window_again", r"about ([\d.]+) ns before the next edge and (\d+) ps after the last"),
+    ("Known limitations", "scan_en change window, again", "scan_enable_window_again", r"It must reach the pin about ([\d.]+) ns before the next edge"),
 ]
 
 PIN_ROWS = [
@@ -361,7 +362,9 @@ def signoff_figures(out, signoff):
         func = f"{holds['hold_slack_func_FF_ns'] * 1000:+.1f}"
         shift = f"{holds['hold_slack_shift_FF_ns'] * 1000:+.1f}"
         both = "both modes" if func == shift else f"func, shift {shift}"
-        least = "least of all corners" if min(holds.values()) == min(holds["hold_slack_func_FF_ns"], holds["hold_slack_shift_FF_ns"]) else "not the least"
+        least_key = min(holds, key=holds.get)
+        least = "least of all corners" if holds[least_key] == min(holds["hold_slack_func_FF_ns"], holds["hold_slack_shift_FF_ns"]) \
+            else f"least hold slack of all corners is at {least_key.split('_')[3]}"
         out.put("signoff_hold", f"{func} / {both} / {least}", path)
 
     setup = re.match(r"([-\d.eE+]+) ns", items.get("slack/output_setup/func/SS", ""))
@@ -1332,17 +1335,19 @@ def scan_figures(out, views_dir, build, files):
         return scan
     text = read(timing)
     gate = re.search(r"scan_en setup at SS to clock-gate SE: slack ([-\d.]+) ps, arrival [\d.]+ ps \(([\d.]+) ps from the pin\)", text)
-    hold = re.search(r"scan_en hold at FF: a change must reach the pin at least ([\d.]+) ps after an edge", text)
+    # the notes describe a met hold at FF, so a change may come at the edge itself
+    hold = re.search(r"scan_en hold at FF: a change may reach the pin up to ([\d.]+) ps before an edge", text)
     before = re.search(r"scan_en setup at SS: a change must reach the pin at least ([\d.]+) ps before the next edge", text)
     if gate:
         out.put("scan_enable_setup", f"{float(gate.group(2)):,.1f} / {-float(gate.group(1)):,.1f}", timing)
     if hold:
         out.put("scan_enable_hold", f"{float(hold.group(1)):.1f}", timing)
-    if hold and before:
-        after_ps = float(hold.group(1))
+    else:
+        out.miss("scan_enable_hold", f"a met hold at FF in {timing}")
+    if before:
         before_ns = float(before.group(1)) / 1000
-        out.put("scan_enable_window", f"{after_ps:.0f} / {before_ns:.1f}", timing)
-        out.put("scan_enable_window_again", f"{before_ns:.1f} / {after_ps:.0f}", timing)
+        out.put("scan_enable_window", f"{before_ns:.1f}", timing)
+        out.put("scan_enable_window_again", f"{before_ns:.1f}", timing)
         if files:
             func = files["func"][2]["period"] / 1000
             out.put("scan_enable_cycle", f"{before_ns:.1f} / {func:g}", timing, files["func"][0])
