@@ -271,4 +271,4 @@ Release 2.1 corrects the rounding of predictor selections 3 and 7 and is impleme
      - The second ECO round judged hold with the SDC read once, and its clock swaps delayed the clock of the register that every port delay counts from. In run r18 it reported +1.9 ps, while a fresh session, which picks the register nearest the mean again, read -7.7 ps from ``scan_in[7]`` to the first flop of chain 7, and sign-off -6.5 ps at FF.
      - high
      - The reference register's clock cells are kept out of the swaps, and a hold miss from an input port is met by the port buffer's hold twin of the same size where the routed M1 ends stay on the same pins.
-     - the sign-off ``slack`` check: 32 of 36 in run r18, and 36 of 36 in run r19 on the repaired database (``scan_in_7_buffer`` to HB2xp67, hold +1.8 ps in the finish stage's fresh session and in sign-off).
+     - the sign-off ``slack`` check: 32 of 36 in run r18, 36 of 36 in run r19 on the repaired database (``scan_in_7_buffer`` to HB2xp67, hold +1.8 ps in the finish stage's fresh session and in sign-off), and 36 of 36 in run r20, the clean ``make signoff`` of release 2.1, whose round made the same swap.

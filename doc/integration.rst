@@ -3,7 +3,7 @@ Integration
 
 ``dclf`` is the DC reconstruction and LLF stage of one JPEG XL decode pipe, and the accelerator places one copy in each of its eight pipes. The block is a hard ASAP7 macro with one clock, a synchronous reset, a 128-bit AXI4-Stream input on the west edge, a 128-bit AXI4-Stream output on the east edge, and eight scan chains whose pins sit with the clock and reset on the south edge. Inside it holds about 74,000 cells and nine SRAM macros.
 
-This page describes release 2.1 at 1 GHz (SS, 0.63 V, 100 C) and its views. The figures on this page are those of run r19, whose final database is release 2.1's: from that database, the flow's reports on it and the whole sign-off run on it, and from the views, their checks, the trial integration and the own checks built and run on the same database, unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
+This page describes release 2.1 at 1 GHz (SS, 0.63 V, 100 C) and its views. The figures on this page are those of run r20, whose final database is release 2.1's: from that database, the flow's reports on it and the whole sign-off run of its ``make signoff``, and from the views, their checks, the trial integration and the own checks built and run on the same database, unless the text names another source. ``scripts/integration_figures.py`` prints each of them as this page gives it and as it was read, with the file that it was read from.
 
 Release 2.1
 -----------
@@ -33,7 +33,7 @@ Outline and placement
    :header-rows: 1
 
    * - Item
-     - Value (run r19)
+     - Value (run r20)
    * - outline
      - 181.872 x 237.600 um (43,213 um2), width by height, origin at the south-west corner
    * - core
@@ -63,7 +63,7 @@ Every signal pin is a rectangle on the outline. The west and east pins are 0.096
      - Direction
      - Edge
      - Layer
-     - Centres along the edge (um, run r19)
+     - Centres along the edge (um, run r20)
    * - ``s_axis_tdata[0]`` to ``[127]``
      - in
      - west
@@ -185,12 +185,12 @@ The M5 straps also cross the macros and connect to their M4 supply pins.
 Layers
 ------
 
-Signals route on M2 to M7 and clocks on M4 to M7, and M1 carries only the cells' pins and the rails. The block's grid takes M1, M2 and M5 to M9. In run r19 the signal wire was 85,307 um on M2, 169,884 um on M3, 77,481 um on M4, 38,553 um on M5, 47,777 um on M6 and 6,311 um on M7, with none on M8 or M9. The abstract covers M1 to M9 over the whole outline, so the chip routes nothing across the block below the Pad layer, which the block does not use.
+Signals route on M2 to M7 and clocks on M4 to M7, and M1 carries only the cells' pins and the rails. The block's grid takes M1, M2 and M5 to M9. In run r20 the signal wire was 85,307 um on M2, 169,884 um on M3, 77,481 um on M4, 38,553 um on M5, 47,777 um on M6 and 6,311 um on M7, with none on M8 or M9. The abstract covers M1 to M9 over the whole outline, so the chip routes nothing across the block below the Pad layer, which the block does not use.
 
 Clock
 -----
 
-``clk`` enters at the south pin and feeds one tree. The SRAM clock pins hang on a branch of their own from the pin and lead the registers that drive them, at least 72.9 ps at FF in run r19. The tree was timed with a ``BUFx2_ASAP7_75t_R`` driving the pin. To the chip's clock tree the pin is a single sink whose insertion delay is the block's own, so the chip must deliver the edge that much earlier than at its own registers that exchange data with the block, or count the difference in its own budgets.
+``clk`` enters at the south pin and feeds one tree. The SRAM clock pins hang on a branch of their own from the pin and lead the registers that drive them, at least 72.9 ps at FF in run r20. The tree was timed with a ``BUFx2_ASAP7_75t_R`` driving the pin. To the chip's clock tree the pin is a single sink whose insertion delay is the block's own, so the chip must deliver the edge that much earlier than at its own registers that exchange data with the block, or count the difference in its own budgets.
 
 .. list-table::
    :header-rows: 1
@@ -220,19 +220,19 @@ Clock
      - 64.6
      - 24.8
 
-These are the arrivals of the rising edge at the 10,688 register clock pins, from the flow's clock report of run r19 on its final parasitics. The last column is the largest offset from the mean among the registers on port paths, which the sign-off check holds to 50.0 ps (5% of the period). The port budgets below count from the mean arrival, which the sign-off run of r19 measured on its own extraction as 448.3 ps at SS, 334.0 ps at TT and 268.8 ps at FF. The flow's report takes its mean from its own session with all three corners loaded, which puts it up to 7 ps lower at FF. The worst clock-pin slew at TT was 32.8 ps at a register, 30.9 ps at a clock gate and 36.9 ps at a macro.
+These are the arrivals of the rising edge at the 10,688 register clock pins, from the flow's clock report of run r20 on its final parasitics. The last column is the largest offset from the mean among the registers on port paths, which the sign-off check holds to 50.0 ps (5% of the period). The port budgets below count from the mean arrival, which the sign-off run of r20 measured on its own extraction as 448.3 ps at SS, 334.0 ps at TT and 268.8 ps at FF. The flow's report takes its mean from its own session with all three corners loaded, which puts it up to 7 ps lower at FF. The worst clock-pin slew at TT was 32.8 ps at a register, 30.9 ps at a clock gate and 36.9 ps at a macro.
 
 Constraints and timing views
 ----------------------------
 
 The hand-off constraints are one stand-alone SDC file for each mode, ``dclf_func.sdc`` and ``dclf_shift.sdc``, written by ``write_sdc`` from the final database's timing session with the clock tree built. They source no script and use no variable, and their first line sets the units to ps and fF. Both define ``clk`` on the ``clk`` port with 35 ps setup and 10 ps hold uncertainty, derate cells and nets by 5% early and late and the SRAM macros by 10%, drive every input with a ``BUFx2_ASAP7_75t_R`` and load every output with 10 fF.
 
-Every port delay is referenced to the registers' mean clock arrival, as in sign-off. In the files this is a ``-reference_pin`` on the clock pin of the register whose arrival, midway between early and late, lies nearest the mean of all registers at SS and FF together (``u_smoothing.factor_centre[25]_reg/CLK`` in run r19). OpenSTA counts a ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early arrival.
+Every port delay is referenced to the registers' mean clock arrival, as in sign-off. In the files this is a ``-reference_pin`` on the clock pin of the register whose arrival, midway between early and late, lies nearest the mean of all registers at SS and FF together (``u_smoothing.factor_centre[25]_reg/CLK`` in run r20). OpenSTA counts a ``-max`` delay from that pin's late arrival and a ``-min`` delay from its early arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (run r19)
+   * - Corner (run r20)
      - Mean register arrival
      - Reference pin, early and late
      - Midway less mean
@@ -274,14 +274,14 @@ The budgets of each mode are these.
 
 In the ``func`` mode the chip's logic therefore has 440 ps from the clock edge at the block's registers to an input pin, and 480 ps from an output pin to its own capture edge. The block keeps the rest of the period, less the setup uncertainty, for itself, which is 525 ps from an input pin to its first register and 485 ps from its last register to an output pin. In the ``shift`` mode the tester has 4 ns on every port.
 
-In the whole sign-off run of r19 setup slack was +11.8 ps at SS in ``func`` and +5.53 ns in ``shift``, and hold slack +4.2 ps at FF in both modes. The least hold slack of all corners is at SS, on a path from an SRAM macro, and is an estimate (see Estimates). Every output met its budget with at least 78.0 ps of setup slack at SS and 51.0 ps of hold slack at FF.
+In the whole sign-off run of r20 setup slack was +11.8 ps at SS in ``func`` and +5.53 ns in ``shift``, and hold slack +4.2 ps at FF in both modes. The least hold slack of all corners is at SS, on a path from an SRAM macro, and is an estimate (see Estimates). Every output met its budget with at least 78.0 ps of setup slack at SS and 51.0 ps of hold slack at FF.
 
 A top that reads the Liberty models instead of the netlist has no reference pin. It counts the same budgets from the rising edge at the block's ``clk`` pin, moved by the block's insertion delay from that pin to the reference register, the late insertion for ``-max`` delays and the early one for ``-min``. In the top's SDC these are port delays with ``-reference_pin`` on the ``clk`` pin of the ``dclf`` instance. The insertion delays are those of the models' ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on ``clk``, with a ``BUFx2_ASAP7_75t_R`` driving the pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (run r19)
+   * - Corner (run r20)
      - Insertion to the reference register, late
      - Insertion, early
      - Clock slew at the pin
@@ -297,7 +297,7 @@ A top that reads the Liberty models instead of the netlist has no reference pin.
 .. list-table::
    :header-rows: 1
 
-   * - Ports (run r19)
+   * - Ports (run r20)
      - Delay from the ``clk`` pin
      - SS
      - FF
@@ -324,7 +324,7 @@ A top that reads the Liberty models instead of the netlist has no reference pin.
 
 The ``shift`` mode holds ``scan_en`` at 1. With the kit's sequential Liberty, OpenSTA then passes no clock edge through the ICG cells, so every register behind a clock gate is unclocked. ``dclf_shift.sdc`` must therefore be read with a copy of the sequential libraries whose ICG clock arcs have no ``when`` condition, which ``make views`` writes to ``build/dclf/views_lib/``. The ``func`` mode reads the kit's libraries unchanged.
 
-``make check-views-sdc`` reads each file into a plain OpenROAD session with the kit's Liberty, ``final.v`` and ``final.spef``, and compares the worst setup and hold slack and every port's slack with the project's own constraints, one corner at a time. In run r19 the largest difference was 0.47 ps against a tolerance of 2 ps, which covers the choice of one reference register for both corners. With the hand-off files, setup was +11.83 ps at SS and hold +4.18 ps at FF in ``func``, and setup +5,525.05 ps at SS in ``shift``.
+``make check-views-sdc`` reads each file into a plain OpenROAD session with the kit's Liberty, ``final.v`` and ``final.spef``, and compares the worst setup and hold slack and every port's slack with the project's own constraints, one corner at a time. In run r20 the largest difference was 0.47 ps against a tolerance of 2 ps, which covers the choice of one reference register for both corners. With the hand-off files, setup was +11.83 ps at SS and hold +4.18 ps at FF in ``func``, and setup +5,525.05 ps at SS in ``shift``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -335,7 +335,7 @@ Four Liberty models describe the block in the ``func`` mode, a late one (``max``
 - Sign-off's derates (5% on cells and nets, 10% on the SRAM macros) are already in every arc, so the top must not derate the block again. After its own derates it sets ``set_timing_derate -cell_delay`` and ``-cell_check``, ``-early`` and ``-late``, to 1.0 on the ``dclf`` instance. The top's derates on its own cells and on the nets to the pins stay. Without that line the top derates the block's clock-to-output arcs a second time, and the outputs come out more pessimistic than the check below allows.
 - Port budgets count from the ``clk`` pin with the insertion delays above (see Constraints and timing views).
 
-``scripts/views_model.tcl`` writes the models from the final database with its SPEF and the hand-off ``func`` constraints, one corner in each session. It drives ``clk`` and the data inputs with ideal ramps and loads the outputs, and reads every port's setup and hold slack for each rising and falling edge. Setup and hold arcs are tables of the clock slew at ``clk`` (10 to 80 ps) and the data pin's slew (5 to 320 ps). Clock-to-output arcs and output transitions are tables of the clock slew and the output load (1 to 80 fF), late in the ``max`` model and early in the ``min`` model. Every arc is moved 2 ps toward pessimism, because without that margin the models came within 0.8 ps of flat timing on either side (run r19; 1.5 ps in run r07, on which the margin was chosen). An input pin's capacitance is that of its net inside the block, the larger figure in the ``max`` model and the smaller in the ``min`` model, and an output pin has none.
+``scripts/views_model.tcl`` writes the models from the final database with its SPEF and the hand-off ``func`` constraints, one corner in each session. It drives ``clk`` and the data inputs with ideal ramps and loads the outputs, and reads every port's setup and hold slack for each rising and falling edge. Setup and hold arcs are tables of the clock slew at ``clk`` (10 to 80 ps) and the data pin's slew (5 to 320 ps). Clock-to-output arcs and output transitions are tables of the clock slew and the output load (1 to 80 fF), late in the ``max`` model and early in the ``min`` model. Every arc is moved 2 ps toward pessimism, because without that margin the models came within 0.8 ps of flat timing on either side (run r20; 1.5 ps in run r07, on which the margin was chosen). An input pin's capacitance is that of its net inside the block, the larger figure in the ``max`` model and the smaller in the ``min`` model, and an output pin has none.
 
 ``scan_in`` has setup and hold arcs to ``clk`` through the first flip-flop of each chain, and ``scan_out`` has clock-to-output arcs. ``scan_en`` has no arc, because it is a constant in ``func`` mode, so shift timing is given only by ``dclf_shift.sdc`` on the netlist. The unread reserved inputs ``s_axis_tdata[115:123]`` and the constant outputs ``m_axis_tdata[80:97]``, ``m_axis_tdata[126]`` and ``m_axis_tdata[127]`` have no arc either. ``VDD`` and ``VSS`` are ``pg_pin`` groups (primary power and primary ground) with a ``voltage_map`` of 0.63 V at SS and 0.77 V at FF, and every signal pin names them as its related power and ground pins.
 
@@ -344,7 +344,7 @@ Four Liberty models describe the block in the ``func`` mode, a late one (``max``
 .. list-table::
    :header-rows: 1
 
-   * - Ports (run r19)
+   * - Ports (run r20)
      - Check
      - SS, model less flat
      - FF, model less flat
@@ -404,7 +404,7 @@ Both streams are AXI4-Stream and synchronous to ``clk``, and a beat is transferr
      - east
      - one DC beat for each 8x8 varblock, with its smoothed X, Y and B, and coefficient beats of one channel for each larger varblock, with ``m_axis_tlast`` and the group's error bit on the last beat of each group
 
-The beat type is in bits 127 to 124 of ``tdata`` on both streams. ``s_axis_tready`` may fall in any cycle, and the block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``. The bench of the sign-off run of r19 measured 1.0 cycle per position on 8x8 varblocks and 12.0 cycles per position on 64x64 varblocks. The Interface document gives the beat formats (sections Input beats and Output beats), the grouping and the order of the output (Frames and groups, Varblocks), the errors, and the flow control (Flow control and shared resources).
+The beat type is in bits 127 to 124 of ``tdata`` on both streams. ``s_axis_tready`` may fall in any cycle, and the block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``. The bench of the sign-off run of r20 measured 1.0 cycle per position on 8x8 varblocks and 12.0 cycles per position on 64x64 varblocks. The Interface document gives the beat formats (sections Input beats and Output beats), the grouping and the order of the output (Frames and groups, Varblocks), the errors, and the flow control (Flow control and shared resources).
 
 Reference model
 ---------------
@@ -431,7 +431,7 @@ Here ``q`` is the quantized DC, ``d`` the dequantized value after chroma-from-lu
 Scan
 ----
 
-Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family on ``clk``, and all 10,688 are on eight chains. In run r19, 10,286 are ``SDFHx1_ASAP7_75t_R``, and repair resized or swapped to LVT the other 402. The chains were stitched by placement and have no lockup latches. SDFH cells have only an inverted output (``QN``), so the data inverts at every stage, and a chain of odd length returns its input inverted at ``scan_out``.
+Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family on ``clk``, and all 10,688 are on eight chains. In run r20, 10,286 are ``SDFHx1_ASAP7_75t_R``, and repair resized or swapped to LVT the other 402. The chains were stitched by placement and have no lockup latches. SDFH cells have only an inverted output (``QN``), so the data inverts at every stage, and a chain of odd length returns its input inverted at ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +439,7 @@ Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family
    * - Chain
      - Input
      - Output
-     - Length (run r19)
+     - Length (run r20)
      - At ``scan_out``
    * - 0
      - ``scan_in[0]``
@@ -484,7 +484,7 @@ Every flip-flop of the block is a rising-edge scan cell of the kit's SDFH family
 
 To shift, ``scan_en`` is held at 1 and ``clk`` runs at 100 MHz. Every flip-flop's ``SE`` and the test enable of every one of the 137 clock gates (``ICGx1_ASAP7_75t_R``) come from ``scan_en`` through buffers only, so in shift every gate passes the clock and no other input takes part. Each SRAM enable is held low while ``scan_en`` is 1, so the macros keep their contents. A load or unload of every chain takes 1,336 shifts. For capture ``scan_en`` is 0, the clock gates follow their functional enables, and the capture edges are timed by the ``func`` mode at 1 ns. The macros are not on the chains and have no test mode of their own, so their read data are unknown to an ATPG tool that does not model them.
 
-Note that both modes hold ``scan_en`` constant, so the sign-off run does not time a change of ``scan_en``. Its buffer tree reaches 10,688 ``SE`` pins, 137 clock gates and the nine SRAM enables across the block. ``make scan-enable-timing`` times a change of ``scan_en`` on the final database with its parasitics and the ``func`` constraints, without the case analysis on ``scan_en``, one corner in each session, with the change launched at the mean clock arrival like a port delay of 0. In run r19 the path from the pin to the farthest clock-gate test enable took 2,174.0 ps at SS and missed setup by 1,525.6 ps. The latest endpoint is an SRAM enable, ``ce_in`` of ``u_ring.g_bank[1].u_bank.u_macro``, which missed setup by 1,671.9 ps, a figure that rests on the macro's typical-only view (see Estimates). At FF every endpoint met hold, the nearest ``SE`` pin by 4.1 ps, so a change may reach the pin at the edge itself. A change of ``scan_en`` must reach the pin at least 2.7 ns before the next edge, so the cycle in which it changes must be at least 2.7 ns long, and a change between two cycles of 1 ns fails. In a 10 ns shift cycle the ``shift`` budget of 4 ns leaves 3.3 ns. The shift paths themselves are timed in the ``shift`` mode, and the least hold slack at FF (+4.2 ps, run r19) is on a chain link.
+Note that both modes hold ``scan_en`` constant, so the sign-off run does not time a change of ``scan_en``. Its buffer tree reaches 10,688 ``SE`` pins, 137 clock gates and the nine SRAM enables across the block. ``make scan-enable-timing`` times a change of ``scan_en`` on the final database with its parasitics and the ``func`` constraints, without the case analysis on ``scan_en``, one corner in each session, with the change launched at the mean clock arrival like a port delay of 0. In run r20 the path from the pin to the farthest clock-gate test enable took 2,174.0 ps at SS and missed setup by 1,525.6 ps. The latest endpoint is an SRAM enable, ``ce_in`` of ``u_ring.g_bank[1].u_bank.u_macro``, which missed setup by 1,671.9 ps, a figure that rests on the macro's typical-only view (see Estimates). At FF every endpoint met hold, the nearest ``SE`` pin by 4.1 ps, so a change may reach the pin at the edge itself. A change of ``scan_en`` must reach the pin at least 2.7 ns before the next edge, so the cycle in which it changes must be at least 2.7 ns long, and a change between two cycles of 1 ns fails. In a 10 ns shift cycle the ``shift`` budget of 4 ns leaves 3.3 ns. The shift paths themselves are timed in the ``shift`` mode, and the least hold slack at FF (+4.2 ps, run r20) is on a chain link.
 
 Scan description
 ~~~~~~~~~~~~~~~~
@@ -523,18 +523,18 @@ Scan description
 
 A cell's ``QN`` is the complement of the bit that it stores. The stored bit reaches ``scan_out`` inverted when ``si_inverted`` and ``scan_out_inverted`` differ.
 
-``scripts/scan_shift_sim.tcl`` reads the description and checks the netlist against it in Icarus. It shifts a random pattern into all eight chains with ``scan_en`` at 1 and the other inputs still, reads every cell's ``QN`` in 64 snapshots once the chains are full, and passes a chain only when every cell holds the bit that its position and ``si_inverted`` give and ``scan_out`` returns ``scan_in`` after ``length`` shifts with the given polarity. It also checks that every flip-flop of the netlist is on a chain and that each macro enable keeps its value. Given a netlist or database without a description, it first writes one from the same input. On the netlist of the final database of run r19, against the description written from that database, all eight chains, the flip-flop count and the macro enables passed (10 of 10 items). ``make fault-scan-description`` shows the check failing on a description with two cells swapped and one polarity turned.
+``scripts/scan_shift_sim.tcl`` reads the description and checks the netlist against it in Icarus. It shifts a random pattern into all eight chains with ``scan_en`` at 1 and the other inputs still, reads every cell's ``QN`` in 64 snapshots once the chains are full, and passes a chain only when every cell holds the bit that its position and ``si_inverted`` give and ``scan_out`` returns ``scan_in`` after ``length`` shifts with the given polarity. It also checks that every flip-flop of the netlist is on a chain and that each macro enable keeps its value. Given a netlist or database without a description, it first writes one from the same input. On the netlist of the final database of run r20, against the description written from that database, all eight chains, the flip-flop count and the macro enables passed (10 of 10 items). ``make fault-scan-description`` shows the check failing on a description with two cells swapped and one polarity turned.
 
 Power
 -----
 
-The sign-off run of r19 computed the power at TT from the activity of its workload (35.8 us of the bench's ``workload`` test at 1000 MHz, 2,344 nJ).
+The sign-off run of r20 computed the power at TT from the activity of its workload (35.8 us of the bench's ``workload`` test at 1000 MHz, 2,344 nJ).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW, run r19)
+     - Power (mW, run r20)
    * - clock network
      - 3.38
    * - sequential cells
@@ -552,14 +552,14 @@ The sign-off run of r19 computed the power at TT from the activity of its worklo
 
 Leakage is 1.19 mW in all, of which 1.16 mW is the macros'. The specification's stated macro power is added to the macros' own Liberty power, so the total and the drop below are pessimistic by up to the 25.43 mW of Liberty power.
 
-The static IR drop of run r19 was 2.69 mV (0.38%) on ``VDD`` and 2.83 mV (0.40%) on ``VSS``, both worst at ``u_rows.g_macro[0].u_row.u_macro`` near the south-west corner, against the specification's 3% of 0.7 V (21 mV) on each rail. The analysis took the supplies as ideal at all 16 ``VDD`` and 17 ``VSS`` M9 straps, so the drop of the chip's grid to those straps adds to these figures and must fit, with them, in whatever the chip allows for both levels.
+The static IR drop of run r20 was 2.69 mV (0.38%) on ``VDD`` and 2.83 mV (0.40%) on ``VSS``, both worst at ``u_rows.g_macro[0].u_row.u_macro`` near the south-west corner, against the specification's 3% of 0.7 V (21 mV) on each rail. The analysis took the supplies as ideal at all 16 ``VDD`` and 17 ``VSS`` M9 straps, so the drop of the chip's grid to those straps adds to these figures and must fit, with them, in whatever the chip allows for both levels.
 
 Estimates
 ---------
 
 The SRAM macros have typical-only timing and power views, so the figures that rest on them are estimates:
 
-- setup and hold slack on every path that starts or ends at a macro, at SS and FF, which timing derates by 10% for that reason (the least hold slack at SS on a path from a macro in run r19 is +1.8 ps, among the worst path of each endpoint, from ``rd_out[65]`` of ``u_ring.g_bank[2].u_bank.u_macro`` to its bank's ``side_data[65]_reg``, and this is the least hold slack of the block at any corner)
+- setup and hold slack on every path that starts or ends at a macro, at SS and FF, which timing derates by 10% for that reason (the least hold slack at SS on a path from a macro in run r20 is +1.8 ps, among the worst path of each endpoint, from ``rd_out[65]`` of ``u_ring.g_bank[2].u_bank.u_macro`` to its bank's ``side_data[65]_reg``, and this is the least hold slack of the block at any corner)
 - the SRAM clock lead and the 50 ps macro input hold that it covers
 - the macros' Liberty power, and therefore the total power and the IR drop
 
@@ -626,7 +626,7 @@ The obstructions cover the whole outline, from (0, 0) to (181.872, 237.6), on M1
 
 The notch is 0.072 um and not the minimum spacing of 0.024 um, because the kit's spacing table asks 0.072 um between a wide shape and any other metal on M4 and M5, and a router spaces its wires from an obstruction as from metal as wide as the obstruction. With the minimum spacing, the wire that enters a pin would be too close to the sides of its own notch. The notch is narrower than the pin pitch (0.288 um on the south edge, 0.720 um on the west and east edges), so no two notches meet.
 
-A notch exposes only metal of the pin's own net. Where metal of another net lies inside a notch, ``scripts/views_abstract.tcl`` writes that metal as further obstructions inside the notch, so the abstract shows every metal of another net. In run r19 this is an M4 wire of the tie cell's net, the constant outputs' net, in the notch of ``m_axis_tdata[124]``.
+A notch exposes only metal of the pin's own net. Where metal of another net lies inside a notch, ``scripts/views_abstract.tcl`` writes that metal as further obstructions inside the notch, so the abstract shows every metal of another net. In run r20 this is an M4 wire of the tie cell's net, the constant outputs' net, in the notch of ``m_axis_tdata[124]``.
 
 ``make check-views-abstract`` holds the abstract to the final database and the floorplan settings.
 
@@ -654,7 +654,7 @@ A notch exposes only metal of the pin's own net. Where metal of another net lies
    * - ``abstract_metal``
      - every pin shape of the abstract equals a pin shape of ``final.gds`` and is drawn metal there, and the GDS has no pin shape that the abstract lacks
 
-All eleven items passed on the abstract written from the final database of run r19, with 285 open parts checked against 1,437,814 wire and strap shapes. The fault targets show each item failing on a damaged copy of the abstract.
+All eleven items passed on the abstract written from the final database of run r20, with 285 open parts checked against 1,437,814 wire and strap shapes. The fault targets show each item failing on a damaged copy of the abstract.
 
 Pin metal in the layout
 -----------------------
@@ -677,7 +677,7 @@ The kit's stream-out writes a DEF pin only on its layer's pin datatype (251) wit
      - M9, 90/0 and 90/251
      - equal to the straps
 
-The finish stage of run r19 drew 262 pin shapes on M4, 19 on M5 and 33 on M9. Of the 281 signal pins, 272 are joined to their nets' wires. The other nine are the reserved inputs ``s_axis_tdata[123:115]``, whose nets have no load and no wire in the block. In run r16 the drawn pin metal added no marker of the kit's deck in the block's band of the trial (see Keep-out and trial integration).
+The finish stage of run r20 drew 262 pin shapes on M4, 19 on M5 and 33 on M9. Of the 281 signal pins, 272 are joined to their nets' wires. The other nine are the reserved inputs ``s_axis_tdata[123:115]``, whose nets have no load and no wire in the block. In run r16 the drawn pin metal added no marker of the kit's deck in the block's band of the trial (see Keep-out and trial integration).
 
 Keep-out and trial integration
 ------------------------------
@@ -691,7 +691,7 @@ A connection check then extracts the merged layout's drawn metal and vias (M1 to
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r19, trial at a keep-out of 0)
+   * - Figure (run r20, trial at a keep-out of 0)
      - Value
    * - top die
      - 198.288 x 254.880 um
@@ -710,20 +710,20 @@ A connection check then extracts the merged layout's drawn metal and vias (M1 to
    * - top nets joined to the block on the drawn metal and vias
      - 281 of 281: 272 to the block's wire behind their pin, 9 to the drawn metal of their pin
 
-The connection check probes the block's wire on its part inside the extracted ring, 5 um deep, since a long wire behind a pin (10.4 and 14.2 um on ``m_axis_tdata[1]`` and ``m_axis_tdata[2]`` in run r19) has its middle beyond the ring.
+The connection check probes the block's wire on its part inside the extracted ring, 5 um deep, since a long wire behind a pin (10.4 and 14.2 um on ``m_axis_tdata[1]`` and ``m_axis_tdata[2]`` in run r20) has its middle beyond the ring.
 
 The next two comparisons are run r16's and were not run again for release 2.1. The block's band alone gave 15,570 markers without the drawn pin metal and 15,482 with it, 0 new (88 fewer, 86 ``M4.W.5`` and 2 ``M4.S.5`` on the short wire ends inside the pins), as ``scripts/trial_pin_metal.sh`` compares them on the trial's layout of run r16. On release 2.0's GDS the DRC finds 2 new markers in the merged frame (M4.S.5 2) and the connection check finds 281 of 281 pins open. The two ``M4.S.5`` markers lie where the top wire of ``m_axis_tdata[9]`` ends on the outer part of the pin, beside the block's own wire of that net on the next track, which runs to 15 nm from the outline.
 
 The smallest keep-out is therefore 0 um on every edge, so top cells can abut the outline, and top wires only need the spacing from the outline that the router keeps from the abstract's obstructions. No smaller keep-out exists for the abstract, since the obstructions cover M1 from edge to edge. The DRC detects a top wire drawn inside the outline next to block metal (see the fault target of ``trial_drc``).
 
-The trial was run with six threads and took 1,102 s, of which 981 s was the DRC. The top's supply rails were not connected to the block's M9 straps, so the trial checks placement, routing, spacing at the outline and connection on the drawn layers, not the chip's grid.
+The trial was run with six threads and took 1,163 s, of which 1,027 s was the DRC. The top's supply rails were not connected to the block's M9 straps, so the trial checks placement, routing, spacing at the outline and connection on the drawn layers, not the chip's grid.
 
 Known limitations
 -----------------
 
-- Release 2.1 is signed off on the final database of run r19, but not by one clean ``make signoff`` of its commit. Run r18, the clean ``make signoff`` of the new RTL, failed sign-off on one hold endpoint and on the figure record. Run r19 then ran the second ECO round and every later stage of the release commit on a copy of run r18's build, and built the views and the own checks on the final database. Its sign-off run passed every check but ``record``, because the routed wire had grown by 2.09% against the recorded figures, and with the record renewed from run r19 the release run (``signoff run --release``) gave SIGNOFF PASS. The limitations below stay open.
+- Release 2.1 is commit 8292f7b, signed off by run r20: one ``make signoff`` from a fresh clone of that commit with an empty build folder gave SIGNOFF PASS, and the views' checks and the own checks passed. The limitations below stay open.
 - The figures listed under Estimates rest on typical-only SRAM models.
 - The SRAM macros have no memory test of their own and are not on the scan chains.
 - A change of ``scan_en`` is timed in neither mode. It must reach the pin about 2.7 ns before the next edge (see Scan).
 - The power and IR drop come from one workload at TT.
-- Only orientation N was built and checked, and the trial top places the block in N only. The trial top does not connect the block's supply straps. The sign-off ``drc`` check of run r19 drew 92 of the block's 456 windows.
+- Only orientation N was built and checked, and the trial top places the block in N only. The trial top does not connect the block's supply straps. The sign-off ``drc`` check of run r20 drew 92 of the block's 456 windows.

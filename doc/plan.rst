@@ -242,7 +242,7 @@ Neither synthesis nor the flow moves a register, so setup and hold at SS and FF 
 Size
 ----
 
-The required size is about 50,000 cells, and the sign-off size check holds the synthesized netlist to 1.5 times that, 75,000 cells. The synthesized netlist of run r18 has 62,802 cells by the size check's count (66,419 with buffers and ties). The difference is in the registers: the side registers of the nine SRAM read ports, the transform's 8x8 intermediate, and the two-stage multipliers of dequantization and smoothing. ``MAC_LANES`` stays at 4, since the lane count is set by the 12-cycle worst case. The table per unit is in the run record of the first synthesis.
+The required size is about 50,000 cells, and the sign-off size check holds the synthesized netlist to 1.5 times that, 75,000 cells. The synthesized netlist of run r20 has 62,802 cells by the size check's count (66,419 with buffers and ties). The difference is in the registers: the side registers of the nine SRAM read ports, the transform's 8x8 intermediate, and the two-stage multipliers of dequantization and smoothing. ``MAC_LANES`` stays at 4, since the lane count is set by the 12-cycle worst case. The table per unit is in the run record of the first synthesis.
 
 RTL freeze
 ----------

@@ -206,3 +206,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0 router markers, ``drc`` and ``lvs`` pass
      - 10,659.1 (3,982 hold buffers, 2.70%; SLVT 1.2%)
      - record r19
+   * - r20
+     - 8292f7b
+     - clean ``make signoff`` of release 2.1 in one launch of 3 h 4 min 47 s: every stage from synthesis to the final database (2 h 26 min 37 s, every database equal to r19's), sign-off run SIGNOFF PASS with ``record`` 17 of 17, views and view checks, own checks; ``--release``, trial top, slack table and ``scan_en`` timing on its build
+     - +11.8 ps
+     - 0
+     - +4.2 ps (+1.8 ps at SS on a macro path)
+     - 0
+     - 0 router markers, ``drc`` and ``lvs`` pass; trial 0 new DRC markers on the drawn layers, 281 of 281 connections
+     - 10,659.1 (3,982 hold buffers, 2.70%; SLVT 1.2%)
+     - record r20
