@@ -24,7 +24,7 @@ First review
      - With single-port row macros the row y write and the row y+1 read meet in the first three positions of every row, costing three cycles a row, and groups three or fewer wide read north before it is written.
      - high
      - The lanes keep the first three quantized positions of each row in flip-flops, so narrow groups run from these registers alone. The dequantized rows need no such registers: the write of row y+1 and the reads of rows y and y-1 go to three different macros at every edge, so no macro is read and written in one cycle at any width.
-     - ``thru8`` (1.0 cycle per position at W = 256), ``edges`` (widths and heights 1, 2, 3, 4 and 256)
+     - ``thru8`` (1.0 cycle per position at W = 256; the run fails above 1.0), ``edges`` (widths and heights 1, 2, 3, 4 and 256)
    * - R3
      - A read issued at the edge where the registered ready falls is lost, because the capture register holds and the macro output is undefined once its enable falls.
      - high
@@ -34,7 +34,7 @@ First review
      - One broadcast value serves only one line's coefficients, so a 64x64 varblock takes 6 x ceil(8 / lanes) cycles per position, and two or three lanes miss the 12-cycle worst case.
      - high
      - ``MAC_LANES`` is 4. A cell count far from the plan corrects the plan, not the lane count.
-     - ``thru64`` (goal ``bench_cycles_per_position_64x64`` at most 12.0), and the cell count of the first synthesis in ``runs/``
+     - ``thru64`` (goal ``bench_cycles_per_position_64x64`` at most 12.0; the run fails above 12.0), and the cell count of the first synthesis in ``runs/``
    * - R5
      - A group's last row was smoothed only when a next row arrived, so a single group never completed, and a large varblock that crossed the group edge waited forever.
      - high

@@ -53,6 +53,7 @@ group \
   function "ci-function THREADS=$check_jobs" \
   four-state "four-state-sim" \
   fault-valid-reset "fault-valid-reset" \
+  fault-input-ready "fault-input-ready" \
   flow "flow-place THREADS=$flow_threads"
 
 # checks of the placed database

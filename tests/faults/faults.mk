@@ -3,7 +3,7 @@ PLACED_ODB ?= $(BUILD)/place.odb
 FAULTS := $(BUILD)/faults
 
 .PHONY: check-floorplan check-final scan-shift-sim four-state-sim four-state-netlist faults
-.PHONY: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead fault-sram-lead-slow fault-hold-load
+.PHONY: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-input-ready fault-sram-lead fault-sram-lead-slow fault-hold-load
 
 # own checks of the placed design, the scan chains and the reset
 # Each check also writes its output to the reports folder, named after the
@@ -58,7 +58,7 @@ fault-pin-metal:
 	grep '^FAIL pin_metal: m_axis_tdata\[9\] on M4 .* is drawn but not joined' $(FAULTS)/pin_metal_unjoined.log
 
 # Each fault target passes when the check passes the item on the clean input and fails it on the damaged copy.
-faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-sram-lead fault-sram-lead-slow fault-hold-load fault-views fault-pin-metal
+faults: fault-macro-off-edge fault-signal-layers fault-scan-link fault-valid-reset fault-input-ready fault-sram-lead fault-sram-lead-slow fault-hold-load fault-views fault-pin-metal
 
 fault-macro-off-edge:
 	mkdir -p $(FAULTS)
@@ -97,6 +97,17 @@ fault-valid-reset:
 	grep -q '^PASS reset_ports' $(FAULTS)/four_state_clean.log
 	! tclsh scripts/four_state_sim.tcl -sources $(FAULTS)/valid_reset $(FAULTS)/four_state_bad > $(FAULTS)/four_state_bad.log
 	grep '^FAIL reset_ports: .*m_axis_tvalid x' $(FAULTS)/four_state_bad.log
+
+# the testbench's throughput bound: thru8 on the RTL, and on a copy whose
+# input buffer lowers s_axis_tready once it holds one beat
+fault-input-ready:
+	rm -rf $(FAULTS)/input_ready && mkdir -p $(FAULTS)/input_ready/rtl
+	cp rtl/axis_input.sv $(FAULTS)/input_ready/rtl/
+	cd $(FAULTS)/input_ready && patch -s -p1 < $(CURDIR)/tests/faults/input_ready_one_beat.patch
+	scripts/bench_run.sh $(FAULTS)/thru8_clean +test=thru8 > $(FAULTS)/thru8_clean.log 2>&1 || true
+	grep -q '^bench_run: +test=thru8 passed' $(FAULTS)/thru8_clean.log
+	! scripts/bench_run.sh $(FAULTS)/thru8_bad -sources $(FAULTS)/input_ready +test=thru8 > $(FAULTS)/thru8_bad.log 2>&1
+	grep '^ERROR .*throughput [0-9.]* cycles per position .*cycles_per_position_8x8.*over the bound of 1.0' $(FAULTS)/thru8_bad.log
 
 fault-sram-lead:
 	mkdir -p $(FAULTS)

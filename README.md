@@ -18,8 +18,8 @@ Figures from run r20's final database: the whole sign-off run of its `make signo
 
 | Target | Specification or plan | Release 2.1, run r20 (1 GHz) | Release 1.2, run r13 (800 MHz) | Status |
 |---|---|---|---|---|
-| throughput, 8x8 varblocks | 1 cycle per position | 1 (bench run `thru8`) | 1 | met |
-| throughput, 64x64 varblocks | 12 cycles per position | 12 (bench run `thru64`) | 12 | met |
+| throughput, 8x8 varblocks | 1 cycle per position | 1 (bench run `thru8`, which fails above 1) | 1 | met |
+| throughput, 64x64 varblocks | 12 cycles per position | 12 (bench run `thru64`, which fails above 12) | 12 | met |
 | bench on RTL and netlists | every run passes | `bench` 15 of 15, `gatesim` 24 of 24 (the run `rounding` added) | 14 of 14, 22 of 22 | met |
 | coverage | 90% lines and branches | 100% lines, 98.8% branches (`coverage` 3 of 3) | 100%, 98.8% | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor listed below | 30 of 30, 20 of 20 | met |
@@ -76,7 +76,7 @@ Release 2.0 folds release 1.2's patches into the RTL, the model, the case genera
 | `tests/cases/` | input and expected output beats written by `model/gen_cases.py` |
 | `tests/faults/` | bad inputs that each of the project's own checks must fail on |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the settings, the constraints by mode with the functional period in `flow/constraints/clock_period.tcl`, and the make rules |
-| `scripts/` | scan swap and stitching, the placement of the regional copies, the scan chain reorder on the built tree, the hold buffer resizing, the floorplan check, the final check (Vt mix, hold buffers and their loads, SRAM clock lead at FF and SS, clock slew), the clock report, the slack table by path class, the loop slack, the hold buffer table, the clock power breakdown, the scan description and shift simulation, the four-state simulation, the views' writers and checks, the drawn pin metal of the GDS and its check, the trial's DRC and connection check, the CI runner, the hold estimate comparison, the scan_en change timing, the gathering of the integration notes' figures |
+| `scripts/` | one bench run built with Verilator outside the sign-off command, scan swap and stitching, the placement of the regional copies, the scan chain reorder on the built tree, the hold buffer resizing, the floorplan check, the final check (Vt mix, hold buffers and their loads, SRAM clock lead at FF and SS, clock slew), the clock report, the slack table by path class, the loop slack, the hold buffer table, the clock power breakdown, the scan description and shift simulation, the four-state simulation, the views' writers and checks, the drawn pin metal of the GDS and its check, the trial's DRC and connection check, the CI runner, the hold estimate comparison, the scan_en change timing, the gathering of the integration notes' figures |
 | `signoff/` | the sign-off configuration (`dclf.toml`), which includes the locked limits, and the list of open misses (`pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -88,9 +88,9 @@ The test command is:
 
     make ci
 
-It took 15 min 12 s on 12 threads (`.ci/run`, at a lower priority) on a clean clone of commit cfb4187 with an empty HOME, beside the `--release` run and the trial top of run r19 (`ci: 9 passed, 0 failed`). `scripts/ci.sh` runs its steps side by side in two groups and prints each step's result and time, then the count of steps that passed and failed. The first group runs the model's self-check with the comparison of the regenerated test cases and cosine ROM, `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, its bad input, and the flow through scan stitching, setup repair and detailed placement at 1 GHz. The second group runs `signoff run --early` on the placed database, the floorplan and scan check, and two bad inputs of that check. The flow through placement takes about 14 minutes of the total, so it sets the time.
+It took 15 min 12 s on 12 threads (`.ci/run`, at a lower priority) on a clean clone of commit cfb4187 with an empty HOME, beside the `--release` run and the trial top of run r19 (`ci: 9 passed, 0 failed`). `scripts/ci.sh` runs its steps side by side in two groups and prints each step's result and time, then the count of steps that passed and failed. The first group runs the model's self-check with the comparison of the regenerated test cases and cosine ROM, `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, its bad input, the bench run `thru8` on the RTL and on its bad input (`make fault-input-ready`, below), and the flow through scan stitching, setup repair and detailed placement at 1 GHz. The second group runs `signoff run --early` on the placed database, the floorplan and scan check, and two bad inputs of that check. The flow through placement takes about 14 minutes of the total, so it sets the time.
 
-Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, the two ECO rounds and finishing to the final database, DEF, netlist, SPEF and GDS), `make signoff` (every stage from a clean checkout, the whole sign-off run with `make views` and `make check-views` beside it, and the project's own checks on the final database, which run even when the sign-off run fails), `make slack-table` (setup slack at SS by path class, on the final database or, with `SLACK_ODB` and an empty `SLACK_SPEF`, on a placed one), `make loop-slack` (the worst setup paths into each lane's result and row head registers), `make flow-eco` and `make flow-eco-hold` (the ECO rounds), `make hold-estimate`, `make hold-table`, `make clock-power`, `make views`, `make check-views`, `make fault-views`, `make fault-pin-metal` (the finish stage's pin metal check on an undrawn and a cut copy of the final GDS), `make trial-top`, `make fault-trial-connect`, `scripts/trial_pin_metal.sh` (the trial's block band with and without the drawn pin metal, and the trial on release 2.0's stream, outside the build and CI, last run at commit 3d2a29a on run r16's build), `make worst-paths`, `make scan-enable-timing`, `make scan-shift-sim`, `make faults` (every bad input) and `make check-final` (the project's own checks of the final database).
+Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, the two ECO rounds and finishing to the final database, DEF, netlist, SPEF and GDS), `make signoff` (every stage from a clean checkout, the whole sign-off run with `make views` and `make check-views` beside it, and the project's own checks on the final database, which run even when the sign-off run fails), `make slack-table` (setup slack at SS by path class, on the final database or, with `SLACK_ODB` and an empty `SLACK_SPEF`, on a placed one), `make loop-slack` (the worst setup paths into each lane's result and row head registers), `make flow-eco` and `make flow-eco-hold` (the ECO rounds), `make hold-estimate`, `make hold-table`, `make clock-power`, `make views`, `make check-views`, `make fault-views`, `make fault-pin-metal` (the finish stage's pin metal check on an undrawn and a cut copy of the final GDS), `make fault-input-ready` (the bench run `thru8`, built by `scripts/bench_run.sh` with Verilator, on the RTL and on a copy whose input buffer lowers `s_axis_tready` once it holds one beat, where the run must fail its throughput bound), `make trial-top`, `make fault-trial-connect`, `scripts/trial_pin_metal.sh` (the trial's block band with and without the drawn pin metal, and the trial on release 2.0's stream, outside the build and CI, last run at commit 3d2a29a on run r16's build), `make worst-paths`, `make scan-enable-timing`, `make scan-shift-sim`, `make faults` (every bad input) and `make check-final` (the project's own checks of the final database).
 
 ## Open
 
