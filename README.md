@@ -88,7 +88,7 @@ The test command is:
 
     make ci
 
-It took 15 min 12 s on 12 threads (`.ci/run`, at a lower priority) on a clean clone of commit cfb4187 with an empty HOME, beside the `--release` run and the trial top of run r19 (`ci: 9 passed, 0 failed`). `scripts/ci.sh` runs its steps side by side in two groups and prints each step's result and time, then the count of steps that passed and failed. The first group runs the model's self-check with the comparison of the regenerated test cases and cosine ROM, `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, its bad input, the bench run `thru8` on the RTL and on its bad input (`make fault-input-ready`, below), and the flow through scan stitching, setup repair and detailed placement at 1 GHz. The second group runs `signoff run --early` on the placed database, the floorplan and scan check, and two bad inputs of that check. The flow through placement takes about 14 minutes of the total, so it sets the time.
+It took 17 min 5 s on 12 threads (`.ci/run`) on a clean clone of commit 42b6966 with an empty HOME, with no other run on the machine (`ci: 10 passed, 0 failed`). `scripts/ci.sh` runs its steps side by side in two groups and prints each step's result and time, then the count of steps that passed and failed. The first group runs the model's self-check with the comparison of the regenerated test cases and cosine ROM, `signoff run signoff/dclf.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, its bad input, the bench run `thru8` on the RTL and on its bad input (`make fault-input-ready`, below), and the flow through scan stitching, setup repair and detailed placement at 1 GHz. The second group runs `signoff run --early` on the placed database, the floorplan and scan check, and two bad inputs of that check. The flow through placement takes about 14 minutes of the total, so it sets the time.
 
 Other targets: `make flow` (through placement and the picture), `make backend` (clock tree, routing, the two ECO rounds and finishing to the final database, DEF, netlist, SPEF and GDS), `make signoff` (every stage from a clean checkout, the whole sign-off run with `make views` and `make check-views` beside it, and the project's own checks on the final database, which run even when the sign-off run fails), `make slack-table` (setup slack at SS by path class, on the final database or, with `SLACK_ODB` and an empty `SLACK_SPEF`, on a placed one), `make loop-slack` (the worst setup paths into each lane's result and row head registers), `make flow-eco` and `make flow-eco-hold` (the ECO rounds), `make hold-estimate`, `make hold-table`, `make clock-power`, `make views`, `make check-views`, `make fault-views`, `make fault-pin-metal` (the finish stage's pin metal check on an undrawn and a cut copy of the final GDS), `make fault-input-ready` (the bench run `thru8`, built by `scripts/bench_run.sh` with Verilator, on the RTL and on a copy whose input buffer lowers `s_axis_tready` once it holds one beat, where the run must fail its throughput bound), `make trial-top`, `make fault-trial-connect`, `scripts/trial_pin_metal.sh` (the trial's block band with and without the drawn pin metal, and the trial on release 2.0's stream, outside the build and CI, last run at commit 3d2a29a on run r16's build), `make worst-paths`, `make scan-enable-timing`, `make scan-shift-sim`, `make faults` (every bad input) and `make check-final` (the project's own checks of the final database).
 
