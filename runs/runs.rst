@@ -216,3 +216,13 @@ Each row is one run of the flow on the full-size design, named by the commit who
      - 0 router markers, ``drc`` and ``lvs`` pass; trial 0 new DRC markers on the drawn layers, 281 of 281 connections
      - 10,659.1 (3,982 hold buffers, 2.70%; SLVT 1.2%)
      - record r20
+   * - r21
+     - 42b6966
+     - clean ``make signoff`` in one launch of 4 h 15 min 27 s with the bench's throughput bound, release 2.1's RTL, constraints and flow: every stage to the final database (3 h 35 min 14 s on another machine), sign-off run SIGNOFF PASS with ``gatesim`` 24 of 24 and ``record`` 17 of 17, views and view checks, own checks; figures equal to r20's
+     - +11.8 ps
+     - 0
+     - +4.2 ps (+1.8 ps at SS on a macro path)
+     - 0
+     - 0 router markers, ``drc`` and ``lvs`` pass
+     - 10,659.1 (3,982 hold buffers, 2.70%; SLVT 1.2%)
+     - record r20

@@ -6,7 +6,7 @@
 
 The picture is the routed final database of release 2.1, run r20 (ring banks along the north edge, row stores on the south edge, logic in the band between, M2 to M7 wiring over the grid), written by `scripts/layout_picture.py` in the finish stage.
 
-Release 2.1 rounds the averages of predictor selections 3 and 7 toward zero, as JPEG XL's integer division does, where earlier releases rounded them toward minus infinity. It is commit 8292f7b, implemented again from RTL in the frozen outline, and it is signed off by run r20 (`runs/r20_release.rst`): one `make signoff THREADS=8` from a fresh clone of that commit with an empty build folder built every stage to the final database in 2 h 26 min 37 s and gave SIGNOFF PASS (29 passed; not applicable `frozen`, `antenna`, `rebuilt`, `levels` and `faults`), with the views built and checked and the project's own checks passing, in 3 h 4 min 47 s in all. `signoff run signoff/dclf.toml --release` on that build gave SIGNOFF PASS as well (29 passed).
+Release 2.1 rounds the averages of predictor selections 3 and 7 toward zero, as JPEG XL's integer division does, where earlier releases rounded them toward minus infinity. It is commit 8292f7b, implemented again from RTL in the frozen outline, and it is signed off by run r20 (`runs/r20_release.rst`): one `make signoff THREADS=8` from a fresh clone of that commit with an empty build folder built every stage to the final database in 2 h 26 min 37 s and gave SIGNOFF PASS (29 passed; not applicable `frozen`, `antenna`, `rebuilt`, `levels` and `faults`), with the views built and checked and the project's own checks passing, in 3 h 4 min 47 s in all. `signoff run signoff/dclf.toml --release` on that build gave SIGNOFF PASS as well (29 passed). Run r21 (`runs/r21_bench.rst`), one `make signoff THREADS=8` of commit 42b6966, which adds the throughput bound to the bench and changes no RTL, constraint or flow file, gave SIGNOFF PASS with the same figures.
 
 Release 1.2 (commit 3b9e958, run r13, 800 MHz) stays buildable from its own commit, with the limits file that the commit holds. Releases up to 2.0.1 hold a limits file that plans 67,000 cells, and release 1.2's is that of the 800 MHz grade, so beside the locked limits their sign-off's `lock` check fails.
 
@@ -20,7 +20,7 @@ Figures from run r20's final database: the whole sign-off run of its `make signo
 |---|---|---|---|---|
 | throughput, 8x8 varblocks | 1 cycle per position | 1 (bench run `thru8`, which fails above 1) | 1 | met |
 | throughput, 64x64 varblocks | 12 cycles per position | 12 (bench run `thru64`, which fails above 12) | 12 | met |
-| bench on RTL and netlists | every run passes | `bench` 15 of 15, `gatesim` 24 of 24 (the run `rounding` added) | 14 of 14, 22 of 22 | met |
+| bench on RTL and netlists | every run passes | `bench` 15 of 15, `gatesim` 24 of 24 (the run `rounding` added); with the throughput bound in `thru8` and `thru64`, the same in run r21 | 14 of 14, 22 of 22 | met |
 | coverage | 90% lines and branches | 100% lines, 98.8% branches (`coverage` 3 of 3) | 100%, 98.8% | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor listed below | 30 of 30, 20 of 20 | met |
 | equivalence | proved | `equiv` 6 of 6, `rtl` 6 of 6 | 6 of 6, 6 of 6 | met |
@@ -46,7 +46,7 @@ Figures from run r20's final database: the whole sign-off run of its `make signo
 | scan | eight chains, full scan | 8 chains of 1,336 flops, all 10,688; shift simulation 10 of 10 on the final database | 8 chains, 1,334 to 1,340 | met |
 | reset | no unknown control output | four-state runs 2 of 2 on the RTL and on the synthesized netlist | 2 of 2 | met |
 | stall and reset copies | four of each after synthesis | 4 and 4 (synthesis check) | 1 and 1 | met |
-| clean run | one `make signoff` within about 5 hours at 8 threads | run r20, one launch from a fresh clone of commit 8292f7b with an empty build folder: 2 h 26 min 37 s to the final database, 3 h 4 min 47 s with the sign-off run, the views and the own checks, SIGNOFF PASS | 4 h 40 min 36 s | met |
+| clean run | one `make signoff` within about 5 hours at 8 threads | run r20, one launch from a fresh clone of commit 8292f7b with an empty build folder: 2 h 26 min 37 s to the final database, 3 h 4 min 47 s with the sign-off run, the views and the own checks, SIGNOFF PASS; run r21 of commit 42b6966 on another machine, 3 h 35 min 14 s and 4 h 15 min 27 s, SIGNOFF PASS | 4 h 40 min 36 s | met |
 
 
 ## Releases
